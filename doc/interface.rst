@@ -53,7 +53,7 @@ Clocks, resets and test
      - 8, 8
      - One bit per scan chain. Chains are stitched after synthesis. ``scan_out`` reads 0 in the RTL.
 
-Parameter ``POSTED_DEPTH`` (default 16, 8 to 24) sets the posted queue depth and the number of posted command
+Parameter ``POSTED_DEPTH`` (default 24, 8 to 24 accepted) sets the posted queue depth and the number of posted command
 credits.
 
 Link port
