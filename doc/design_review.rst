@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements and the plan alone. Each finding below was
+shown with a failing case worked through the plan. The plan was then fixed, and every fix is part of doc/spec.rst
+and doc/interface.rst. Testbench runs are named as the testbench names them.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Posted write P (``unit_id`` 3, line X dirty in a cache) issues and leaves the posted queue. Read R of the same
+       stream arrives before P's write-done, finds no older write in the queue and issues. Its probe returns the old
+       dirty line, which wins over memory data, so R returns data without P.
+     - serious
+     - A posted entry and its link command credit are held until write-done, so R's dependency vector sees P.
+     - ordering run with X dirty and write-done delayed 100 cycles (R returns P's data and its request follows P's
+       write-done), and the message model
+   * - DR-2
+     - P's write-done is counted in the cycle in which R is taken from the crossing. R's vector is built from that
+       cycle's queue, so P's bit is set after its only clear has passed and R waits forever.
+     - serious
+     - The vector is built from the next-cycle valid bits.
+     - ordering run sweeping the write-done from three cycles before to three after R's enqueue, with a bound on
+       R's issue, and the pipeline model
+   * - DR-3
+     - A read's release needs a tag table read in the cycle in which a new read allocates and writes. Either the
+       release has nowhere to wait, or a posted write waits behind it, or a freed tag is reused and its entry
+       overwritten before it is read, which misroutes the response.
+     - serious as written
+     - Allocation owns the port and posted writes skip the table. Completed transactions wait in per-tag
+       release-pending flops, and a tag is freed only after its entry has been read.
+     - workload run with a read allocated in the cycle after another read's last response and every response's
+       ``unit_id`` and ``src_tag`` checked, and the pipeline model
+   * - DR-4
+     - A 64-byte posted write has its command on the fabric at 69 ns with beats 1 to 5 stored, and the link resets at
+       72 ns. The open write either blocks every later request or sends stale beats with a good code.
+     - serious
+     - On the synchronized link reset ``request_gen`` ends the write with the missing beats poisoned and their byte
+       enables cleared.
+     - link_reset run with a reset between beats 5 and 6 of an issued write, checking the poisoned beats and that
+       later traffic completes
+   * - DR-5
+     - With 100 beats read and 12 commands taken, a link reset sets the ``lclk`` pointers to 0 and leaves the
+       ``fclk`` ones. The ``fclk`` side sees 20 phantom commands and 412 readable beats, credits are granted twice,
+       and response slots held in the release crossing are lost at every reset.
+     - serious
+     - The link reset handshake. The ``fclk`` side drains, clears its halves of every crossing and credit counter
+       and acknowledges, and the ``lclk`` side clears its halves after that. No link credit is granted before
+       ``link_ready`` rises, and responses of requests outstanding at the reset are dropped.
+     - link_reset run with resets at several points of sustained traffic, a write and a read as soon as credits
+       allow, and forty resets in a row
+   * - DR-6
+     - Egress streams a slot at one beat per cycle, so the header and beats 0 to 4 have left when a double error in
+       beat 5 is decoded, and the link port has no way to mark it.
+     - serious
+     - ``link_tx_poison`` on each beat, with which the link layer stomps the packet, and the error is counted.
+       ``ERR_INJECT`` flips chosen code bits on the next buffer write, so the case is reached from the ports.
+     - ecc run with double errors injected into beats 0 and 7 of slots in a sustained read stream, checking poison
+       and that ``outbound_beats_per_cycle`` stays at 1.0
+   * - DR-7
+     - The hub releases ``fclk_rst_n`` and starts a register write at once. The block leaves reset only after its
+       synchronizer, so the address phase is dropped while ``ahb_hreadyout`` is 1 and the write is lost.
+     - serious
+     - The hub releases ``fclk_rst_n`` synchronously to ``fclk``. The AHB front end takes it directly and holds the
+       data phase with wait states until the rest of the ``fclk`` domain is out of reset.
+     - hub_reset and regs runs with a write and read-back in the first cycle after ``fclk_rst_n`` rises, and the
+       link_reset run with the same in the first cycle after a link reset ends
+   * - DR-8
+     - The reset synchronizer flops are scan flops. Shifting a 0011 pattern puts a 0 on a synchronizer output, which
+       resets its whole domain in the middle of the shift.
+     - serious
+     - Each synchronizer's output is replaced by its port reset when ``test_mode`` is 1, and the shift constraints
+       and patterns hold both port resets inactive.
+     - scan shift simulation (scripts/scan_shift_sim) through all eight chains with a 0011 pattern
+   * - DR-9
+     - The slow Liberty asks up to 1.04 ns of hold on data inputs and 1.38 ns on addresses. A response buffer data
+       input with a 0.4 ns early clock sees new data at 0.43 ns against about 0.75 ns required, about -0.32 ns, and
+       about 330 macro input pins fail alike.
+     - serious
+     - The macro figures are taken from the Liberty. Every macro clock pin is scheduled early (first value 0.6 ns)
+       and delay cells take the rest at slow and fast together, about 1.1% of the cell area for the macro pins.
+     - hold report at slow and fast after the tree, to every macro data, enable and address pin, before and after
+       repair, with the hold-buffer share
+   * - DR-10
+     - The tag table's ``VDDARRAY!`` band is 18.9 um tall. A uniform Metal5 stripe pitch above about 16 um misses it
+       at most placements, which leaves the pin unconnected and fails the supply check and LVS.
+     - serious at a coarse pitch
+     - Each macro gets its own macro grid, with Metal5 stripes placed on its own supply bands. The core pitch stays
+       coarse.
+     - CI supply check on every ``VDDARRAY!`` pin, and the whole sign-off run (power grid and LVS)
+   * - DR-11
+     - The kit has only ``fast_1p32V_m55C`` views for the SRAMs, while the standard cells are at -40 C.
+     - minor
+     - The specification says so and marks every fast-corner macro figure as an estimate from the -55 C view.
+     - whole sign-off run, which lists the libraries loaded per corner
+   * - DR-12
+     - The AHB output path, counted from the clock port edge, leaves no room for 3.9 ns of output delay once the
+       insertion delay reaches 2.2 ns.
+     - not a fault
+     - No change. The specification's port budgets count from the mean clock arrival at the block's registers, so
+       insertion delay is common to both ends. Port registers sit at their pins and within 300 ps of their domain's
+       mean arrival.
+     - whole sign-off run (port budgets and clock checks)
+
+Second review
+-------------
+
+The reset and coherence rules were reviewed a second time once the plan had been fixed. Each case below was worked
+through the fixed plan, and the resolution is now part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - resolution
+     - covered by
+   * - SR-1
+     - A link reset clears the ``lclk`` halves of the crossing pointers before the ``fclk`` side has seen the reset,
+       so stale buffer words look like new write data.
+     - serious
+     - The ``lclk`` halves of every crossing hold until the ``fclk`` side has stopped reading. Both halves are then
+       cleared in the handshake, ``fclk`` first.
+     - link_reset run
+   * - SR-2
+     - After a hub reset alone, the link layer still holds and uses the credits it had before.
+     - serious
+     - The ``link_ready`` output. The link layer stops sending and discards its credits while it is low, and the
+       bridge grants fresh credits after it rises.
+     - hub_reset run
+   * - SR-3
+     - Nothing invalidates cached copies of a line when a device writes memory.
+     - serious
+     - Settled in the interface and the message model. The home invalidates and merges every cached copy before it
+       returns write-done.
+     - ordering run (read after write with the line dirty) and the message model
+   * - SR-4
+     - A write-done from before a link reset retires a posted write issued after it.
+     - serious
+     - The link reset is acknowledged only after every issued posted write has its write-done and its entry is
+       freed.
+     - link_reset run and the message model
+   * - SR-5
+     - Non-posted writes use posted credits and never get a completion.
+     - serious
+     - Non-posted writes go on the non-posted channel with a tag table entry. Their write-done releases a
+       target-done without data and without a slot.
+     - nonposted run
+   * - SR-6
+     - Each link reset can lose response slots.
+     - serious
+     - All 32 slots are marked free after the drain and before the acknowledgement.
+     - link_reset run with forty resets in a row
