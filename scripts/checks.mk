@@ -1,0 +1,51 @@
+FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/issoire_iocb/base
+SIGNOFF_OUT ?= build/signoff/issoire_iocb
+CHECKS_WORK = build/checks
+
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SKEW_DB ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
+PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
+FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: own-checks four-state-sim scan-shift-sim skew-schedule hold-share utilization-em \
+  four-state-bad scan-shift-bad skew-schedule-bad hold-share-bad utilization-em-bad
+
+own-checks: four-state-sim scan-shift-sim skew-schedule hold-share utilization-em
+
+# OWN CHECKS
+four-state-sim:
+	scripts/four_state_sim
+
+scan-shift-sim:
+	scripts/scan_shift_sim $(SCAN_NETLIST)
+
+skew-schedule:
+	SKEW_DB=$(SKEW_DB) openroad -exit -no_splash scripts/skew_schedule.tcl
+
+hold-share:
+	HOLD_DB=$(HOLD_DB) openroad -exit -no_splash scripts/hold_share.tcl
+
+utilization-em:
+	python3 scripts/utilization_em.py $(PLACED_DB) $(FINAL_DB) $(SIGNOFF_OUT)
+
+# BAD INPUTS
+# Each of these runs a check on a broken input and must fail.
+four-state-bad:
+	mkdir -p $(CHECKS_WORK)/four_state_bad
+	sed -f tests/cases/four_state_unreset_credit.sed rtl/link_credit.sv > $(CHECKS_WORK)/four_state_bad/link_credit.sv
+	scripts/four_state_sim $(CHECKS_WORK)/four_state_bad/link_credit.sv
+
+scan-shift-bad:
+	python3 tests/cases/cut_scan_link.py $(SCAN_NETLIST) $(CHECKS_WORK)/scan_shift_bad/scan_cut.v
+	scripts/scan_shift_sim $(CHECKS_WORK)/scan_shift_bad/scan_cut.v
+
+skew-schedule-bad:
+	SKEW_DB=$(SKEW_DB) SKEW_INTENT=tests/cases/skew_intent_wrong_offset.csv SKEW_REPORT=$(CHECKS_WORK)/skew_schedule_bad.rst \
+	  openroad -exit -no_splash scripts/skew_schedule.tcl
+
+hold-share-bad:
+	HOLD_DB=$(HOLD_DB) HOLD_LIMIT_PCT=0.01 openroad -exit -no_splash scripts/hold_share.tcl
+
+utilization-em-bad:
+	python3 scripts/utilization_em.py $(PLACED_DB) $(FINAL_DB) tests/cases/em_over_limit

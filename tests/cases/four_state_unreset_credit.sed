@@ -1,0 +1,1 @@
+/held_pcmd <= 5'd0;/d
