@@ -66,7 +66,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=ordering",
+   "+test=probe_merge",
+   "+test=credits",
+   "+test=ecc",
+   "+test=nonposted",
+   "+test=link_reset",
+   "+test=link_reset_loop",
+   "+test=hub_reset",
+   "+test=registers",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/spec.rst",

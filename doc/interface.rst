@@ -228,8 +228,9 @@ has an uncorrectable error is sent with ``link_tx_poison`` set, and its data is 
 only while the bridge holds a response command credit, and a read response also needs a response data credit.
 Both counters are 0 after any reset, and the link layer returns credits with the ``link_tx_crd_*`` pulses after
 ``link_ready`` rises. The bridge starts the next response in the cycle after the last beat of the previous one, so a
-sustained read stream keeps ``link_tx_valid`` high. Responses leave in the order in which their transactions
-completed on the fabric, which is free between requests.
+sustained read stream keeps ``link_tx_valid`` high. The order of responses is free. The link layer matches each
+response to its request by ``unit_id`` and ``src_tag``, and a device never has two non-posted requests outstanding
+with one pair of them. When several transactions complete together, the lowest tag is sent first.
 
 Fabric port
 -----------

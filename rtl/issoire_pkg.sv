@@ -15,6 +15,7 @@ package issoire_pkg;
 
   // FABRIC RESPONSE KINDS
   localparam logic [1:0] RSP_MEMORY_DATA = 2'd0;
+  localparam logic [1:0] RSP_PROBE_CLEAN = 2'd1;
   localparam logic [1:0] RSP_PROBE_DIRTY = 2'd2;
   localparam logic [1:0] RSP_WRITE_DONE = 2'd3;
 

@@ -42,7 +42,7 @@ module probe_collector
   output logic                    inject_used
 );
 
-  localparam int STATE_BITS = 15;                 // busy, count, expect, read, slot
+  localparam int STATE_BITS = 16;                 // busy, memory done, probe count, expect, read, slot
 
   // C0 INPUT REGISTER
   logic        c0_valid;
@@ -85,9 +85,10 @@ module probe_collector
       logic busy;
 
       assign busy = posted_busy[tag] & ~(posted_done_held & (posted_done_tag_held == 6'(tag)));
-      assign tag_state[tag] = {busy, 4'd0, 4'd1, 1'b0, 5'd0};
+      assign tag_state[tag] = {busy, 1'b0, 4'd0, 4'd1, 1'b0, 5'd0};
     end else begin : g_nonposted
       logic       busy;
+      logic       memory_done;
       logic [3:0] count;
       logic [3:0] expect_count;
       logic       read;
@@ -96,23 +97,26 @@ module probe_collector
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           busy <= 1'b0;
+          memory_done <= 1'b0;
           count <= 4'd0;
           expect_count <= 4'd0;
           read <= 1'b0;
           slot <= 5'd0;
         end else if (alloc_valid && alloc_tag == 6'(tag)) begin
           busy <= 1'b1;
+          memory_done <= 1'b0;
           count <= 4'd0;
           expect_count <= alloc_expect;
           read <= alloc_read;
           slot <= alloc_slot;
         end else if (c2_accept && c1_tag == 6'(tag)) begin
-          busy <= c2_state_next[14];
+          busy <= c2_state_next[15];
+          memory_done <= c2_state_next[14];
           count <= c2_state_next[13:10];
         end
       end
 
-      assign tag_state[tag] = {busy, count, expect_count, read, slot};
+      assign tag_state[tag] = {busy, memory_done, count, expect_count, read, slot};
     end
   end
 
@@ -164,11 +168,17 @@ module probe_collector
 
   // C2 COUNT, COMPARE AND MERGE
   logic       c1_busy;
+  logic       c1_memory_done;
   logic [3:0] c1_count;
   logic [3:0] c1_expect;
   logic       c1_read;
   logic [4:0] c1_slot;
   logic       is_data;
+  logic       is_memory;
+  logic       is_probe;
+  logic       probe_room;
+  logic       memory_done_next;
+  logic [3:0] count_next;
   logic       legal;
   logic       counts;
   logic [3:0] count_increment;
@@ -178,21 +188,31 @@ module probe_collector
   logic       inject_now;
   logic [7:0] dirty_mask [32];
 
-  assign c1_busy = c1_state[14];
+  assign c1_busy = c1_state[15];
+  assign c1_memory_done = c1_state[14];
   assign c1_count = c1_state[13:10];
   assign c1_expect = c1_state[9:6];
   assign c1_read = c1_state[5];
   assign c1_slot = c1_state[4:0];
 
   assign is_data = (c1_kind == RSP_MEMORY_DATA) | (c1_kind == RSP_PROBE_DIRTY);
-  assign legal = c1_busy & (c1_read ? (c1_kind != RSP_WRITE_DONE) : (c1_kind == RSP_WRITE_DONE));
+  assign is_memory = c1_kind == RSP_MEMORY_DATA;
+  assign is_probe = (c1_kind == RSP_PROBE_CLEAN) | (c1_kind == RSP_PROBE_DIRTY);
+  assign count_increment = c1_count + 4'd1;
+
+  // A read takes one memory response and expect - 1 probe responses. Anything beyond them
+  // is unexpected, so it can neither complete the read early nor write its slot.
+  assign probe_room = count_increment < c1_expect;
+  assign legal = c1_busy & (c1_read ? ((is_memory & ~c1_memory_done) | (is_probe & probe_room)) : (c1_kind == RSP_WRITE_DONE));
   assign c2_accept = c1_valid & legal;
   assign counts = c2_accept & c1_ctl;
-  assign count_increment = c1_count + 4'd1;
-  assign complete = counts & (count_increment == c1_expect);
+  assign memory_done_next = c1_memory_done | (counts & is_memory);
+  assign count_next = (counts & is_probe) ? count_increment : c1_count;
+  assign complete = counts & (c1_read ? (memory_done_next & (count_next + 4'd1 == c1_expect)) : 1'b1);
 
-  assign c2_state_next[14] = c1_busy & ~complete;
-  assign c2_state_next[13:10] = counts ? count_increment : c1_count;
+  assign c2_state_next[15] = c1_busy & ~complete;
+  assign c2_state_next[14] = memory_done_next;
+  assign c2_state_next[13:10] = count_next;
   assign c2_state_next[9:0] = c1_state[9:0];
 
   // Dirty data wins beat by beat, so a memory beat never overwrites a dirty one.

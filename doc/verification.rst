@@ -1,0 +1,155 @@
+Verification
+============
+
+The top-level testbench ``issoire_iocb_tb`` drives the block from its ports alone and checks every transfer that
+leaves it. It was written from doc/interface.rst, without the RTL, and it reads the posted queue depth from the
+``ID`` register, so it runs at any ``POSTED_DEPTH``. ``fclk`` takes its period from ``+period_ns``, and ``lclk`` runs
+at 10.0 ns and starts 2.3 ns late, so the two drift against each other. ``scan_clk``, ``test_mode``, ``scan_en`` and
+``scan_in`` are held at 0.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/iocb_tb_pkg.sv``
+     - Transaction-level model: packets, the home memory image and up to eight caches with clean and dirty lines,
+       the ordering rules, the expected fabric requests and link responses, and the error tallies behind the
+       register checks.
+   * - ``tb/iocb_link_agent.sv``
+     - Link layer. It sends packets only against the credits it holds and only while ``link_ready`` is 1, drops
+       its credits when ``link_ready`` falls, returns response credits, and checks every response.
+   * - ``tb/iocb_fabric_agent.sv``
+     - Fabric. It grants request and probe credits, checks every request and probe, keeps the home memory and
+       answers with memory data, clean and dirty probe responses and write-dones.
+   * - ``tb/iocb_ahb_master.sv``
+     - AHB-Lite master with wait states, and transfers that start in a chosen cycle.
+   * - ``tb/issoire_iocb_tb.sv``
+     - Clocks, resets, the block, the runs and a watchdog.
+   * - ``tb/kit_cells.sv``
+     - Behavioural clock gate and clock mux of the kit, for Verilator builds outside sign-off, which cannot read
+       the kit's cell models.
+
+The fabric agent is the home. A write takes effect when its write-done is sent, after the home has merged dirty data
+and invalidated every cached copy. A read takes the line as it stands when its request arrives, and a dirty copy then
+goes back to memory and stays in its cache as clean. Requests of one channel to one line take effect in arrival
+order. The memory data of a read with a dirty copy is the stale memory line, so a wrong merge shows in the data.
+
+Every request on the fabric is matched against the link request that it serves, in link arrival order per channel.
+Its kind, tag range, address, count, data, byte enables and poison are checked, as are the credits of its channel, the
+probe that must come with a read, and the exclusive use of the request channel by an open posted write. A request
+without PassPW must leave after the write-done of every older posted write of its stream has been taken. Every link
+response must come in the order of fabric completion with the request's ``unit_id``, ``src_tag`` and ``count``, the
+model's line data, the expected poison and a response credit. At rest the receive credits must be back at their
+initial values, ``STATUS`` must show no tag, slot or posted entry in use, and ``ERR_STATUS`` and the five counters
+must equal what the ports have shown.
+
+Fabric responses can come in order, with probe responses first, shuffled or alternating, with beats in order or
+shuffled, one tag at a time (back to back on one tag) or interleaved over all open tags, with idle gaps and with
+delays per request. Each of these, and the fabric and response credits, can be held and released by the runs.
+
+Runs
+----
+
+Each run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - review case
+   * - ``workload``
+     - Isolated posted writes for latency, 64 back-to-back 64-byte posted writes, a stream of 64 full-line reads
+       answered back to back on one tag, then 600 mixed requests with interleaved responses and dirty lines. It prints
+       the five figures below.
+     - DR-3 (back-to-back responses)
+   * - ``ordering``
+     - Posted writes of several streams to few lines, reads and non-posted writes behind posted writes of their own
+       stream with and without PassPW, requests behind other streams, repeated reads of one line and non-posted
+       requests among themselves. A read behind a posted write whose line is dirty in a cache and whose write-done
+       comes 100 cycles late must return the written line and follow the write-done. The write-done of a single
+       posted write is then swept from four cycles before to fifteen after the arrival of a read of its stream, with
+       no later write, and the read must leave within 30 cycles of the later of the two.
+     - DR-1, DR-2
+   * - ``probe_merge``
+     - Dirty probe data against memory data in every response order, with beats in order and shuffled, one tag at a
+       time and interleaved, and with three probe responders. Every tag but one held by non-posted writes, a read on
+       the last tag, and a second read that can only get that tag once the first has been released. A read that
+       gets its credit at a swept offset from the last response of another read.
+     - DR-3
+   * - ``credits``
+     - Non-posted, posted and probe credits of the fabric held in turn, every non-posted tag held, every response
+       slot held, and response credits at 0 after a link reset. Posted writes must carry on in every case, and the
+       held channel must stop at exactly the credits it had.
+     - DR-5
+   * - ``ecc``
+     - Single and double errors injected with ``ERR_INJECT`` into beats 0, 3 and 7 of both inbound buffers and beats
+       0, 5 and 7 of the response buffer, with the counters and flags checked. Double errors in beats 0 and 7 of four slots of a 16-read stream, which must
+       still leave at one beat per cycle with the poisoned beats marked.
+     - DR-6
+   * - ``nonposted``
+     - Non-posted writes with target-done and reads of the written lines, line-crossing and reserved-kind commands,
+       responses on tags that are not outstanding, one probe response more than ``PROBE_COUNT``, and a read sent
+       without a credit while the non-posted queue is full.
+     -
+   * - ``link_reset``
+     - A link reset at six points of sustained traffic, each followed by a write and a read as soon as credits
+       allow, with register writes and read-backs in the first cycle after ``lclk_rst_n`` rises and in the first
+       cycle after ``link_ready`` rises. Three link resets between beats 5 and 6 of a posted write that is on the
+       fabric, whose missing beats must come poisoned with byte enables 0.
+     - DR-4, DR-5, DR-7
+   * - ``link_reset_loop``
+     - Forty link resets in a row, every other one with a read still open. The initial credits are counted after
+       each quiet reset, and all 32 slots must be usable at the end.
+     - DR-5
+   * - ``hub_reset``
+     - Three hub resets in mid-traffic, each with a register write and read-back in the first cycle after
+       ``fclk_rst_n`` rises (at most 4 wait states), the register reset values, and a write and read sent as soon as
+       ``link_ready`` and the credits allow.
+     - DR-7
+   * - ``registers``
+     - Reset values, read-only and unmapped addresses, the read-write fields, ``ISSUE_ENABLE``, ``PROBE_COUNT`` from
+       0 to 4, ``ERR_STATUS`` write-one-to-clear, the error counters, and ``CREDIT_INIT`` with small values, 0 and
+       values above the maximum, applied at the next rise of ``link_ready``.
+     -
+   * - ``random +seed=1``, ``random +seed=2``
+     - 1200 random requests over twelve lines and five streams, with random response orders, gaps, delays, dirty
+       lines, held credits and ``PROBE_COUNT`` changes.
+     - DR-1, DR-3
+   * - none
+     - The scan shift simulation through every chain covers the reset synchronizers in test mode, which this
+       testbench does not enter.
+     - DR-8
+
+Figures
+-------
+
+The workload run prints these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - how it is measured
+   * - ``posted_write_interval_lclk``
+     - Mean ``lclk`` cycles between the command beats of the 64 back-to-back 64-byte posted writes.
+   * - ``posted_write_latency_fclk``
+     - Worst time over the isolated posted writes from the ``lclk`` edge that takes the command beat to the ``fclk``
+       edge that launches it on ``fab_req_valid``, in ``fclk`` cycles.
+   * - ``inbound_beats_per_cycle``
+     - Beats taken over beats offered by the link layer during the back-to-back posted writes.
+   * - ``outbound_beats_per_cycle``
+     - Beats of the read stream over the ``lclk`` cycles from its first to its last beat.
+   * - ``collector_stall_cycles``
+     - Response beats sent back to back on one tag whose response did not reach the link correctly.
+
+Limits
+------
+
+The counters are not run to saturation or wrap, because that takes 65,535 or 2\ :sup:`32` events. Response command and
+data credits are returned up to 8 of each, since the interface gives no maximum. The reserved command kinds name no
+channel, so the testbench spends a posted command credit on each and checks the credits again after a link reset.
