@@ -91,8 +91,7 @@
  "flow": {
   "config": "flow/config.mk",
   "sdc": [
-   "constraints/issoire_iocb_func.sdc",
-   "constraints/issoire_iocb_shift.sdc"
+   "constraints/issoire_iocb_flow.sdc"
   ]
  },
  "goal": {

@@ -1,0 +1,40 @@
+IOCB_FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_WORK = $(IOCB_FLOW_ROOT)/build/flow
+FLOW_CONFIG = $(IOCB_FLOW_ROOT)/flow/config.mk
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/issoire_iocb/$(FLOW_VARIANT)
+
+# A variant built from other sources than rtl/ names them in FLOW_RTL.
+FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+  $(if $(FLOW_RTL),VERILOG_FILES="$(FLOW_RTL)")
+
+.PHONY: synth floorplan place cts route final flow-check flow-clean
+
+synth:
+	$(FLOW_MAKE) synth
+
+floorplan:
+	$(FLOW_MAKE) floorplan
+
+place:
+	$(FLOW_MAKE) place
+
+cts:
+	$(FLOW_MAKE) cts
+
+route:
+	$(FLOW_MAKE) route
+
+final:
+	$(FLOW_MAKE) finish
+
+flow-check: place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb \
+	  openroad -exit -no_splash $(IOCB_FLOW_ROOT)/scripts/check_floorplan.tcl
+
+flow-clean:
+	$(FLOW_MAKE) clean_all

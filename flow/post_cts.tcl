@@ -1,0 +1,7 @@
+# Port budgets count from the mean clock arrival, which exists only now, so
+# the constraints are read again before timing repair.
+set ::clock_tree_built 1
+source $::env(IOCB_FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

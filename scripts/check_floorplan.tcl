@@ -1,0 +1,384 @@
+set db_file $::env(CHECK_DB)
+set config_file [file join [file dirname [file normalize [info script]]] .. flow config.mk]
+read_db $db_file
+set block [ord::get_db_block]
+set failures 0
+
+proc verdict {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# FLOW SETTINGS
+set settings {}
+set config [open $config_file]
+while {[gets $config line] >= 0} {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> key value]} {
+    dict set settings $key [string trim $value]
+  }
+}
+close $config
+
+set layers [list [dict get $settings MIN_ROUTING_LAYER] [dict get $settings MAX_ROUTING_LAYER]]
+verdict routing_layers [expr {[lindex $layers 1] eq "Metal5" && [lindex $layers 0] in {Metal1 Metal2}}] \
+  "signals from [lindex $layers 0] to [lindex $layers 1]"
+verdict cts_cluster [expr {[dict get $settings CTS_CLUSTER_SIZE] <= 8}] \
+  "CTS_CLUSTER_SIZE [dict get $settings CTS_CLUSTER_SIZE]"
+verdict halo_setting [expr {[dict get $settings MACRO_PLACE_HALO] eq "40 40"}] \
+  "MACRO_PLACE_HALO [dict get $settings MACRO_PLACE_HALO]"
+
+# UTILIZATION
+set core [$block getCoreArea]
+set core_area [expr {double([um [$core dx]]) * [um [$core dy]]}]
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+verdict utilization [expr {abs($utilization - 53.0) <= 5.0}] \
+  [format "%.1f%% of %.0f x %.0f um (plan 53%%, within 5 points)" $utilization [um [$core dx]] [um [$core dy]]]
+
+# MACRO ROWS
+# Rows by query: posted along the south edge pins up, non-posted above it
+# pins down across a 120 um channel, response along the north edge pins
+# down, tag table below it pins up at its east end.
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc check_row {name buffer orient edge_y side} {
+  set parts {}
+  foreach part {u_ram_lo u_ram_hi u_ram_ext} {
+    lappend parts [lindex [find_macro "*${buffer}*${part}"] 0]
+  }
+  if {"" in $parts} {
+    verdict row_$name 0 "three macros of $buffer not found"
+    return
+  }
+  set ok 1
+  set west ""
+  foreach inst $parts {
+    set box [$inst getBBox]
+    set y [expr {$side eq "bottom" ? [$box yMin] : [$box yMax]}]
+    if {[$inst getOrient] ne $orient || abs([um $y] - $edge_y) > 1.0} {
+      set ok 0
+    }
+    if {$west ne "" && [$box xMin] <= $west} {
+      set ok 0
+    }
+    set west [$box xMax]
+    if {[$box getDX] <= [$box getDY]} {
+      set ok 0
+    }
+  }
+  set detail {}
+  foreach inst $parts {
+    set box [$inst getBBox]
+    lappend detail [format "%s %s (%.1f, %.1f)" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+  }
+  verdict row_$name $ok [join $detail ", "]
+}
+
+set channel 120.0
+set macro_height [um [[[lindex [find_macro "*u_posted_buf*u_ram_lo"] 0] getMaster] getHeight]]
+set core_ly [um [$core yMin]]
+set core_uy [um [$core yMax]]
+check_row posted u_posted_buf MX $core_ly bottom
+check_row nonposted u_nonposted_buf R0 [expr {$core_ly + $macro_height + $channel}] bottom
+check_row response u_response_buf R0 $core_uy top
+
+set tag [lindex [find_macro *] [lsearch -exact [lmap inst [find_macro *] {[$inst getMaster] getName}] RM_IHPSG13_1P_64x64_c2_bm_bist]]
+set response_ext [lindex [find_macro "*u_response_buf*u_ram_ext"] 0]
+if {$tag eq "" || $response_ext eq ""} {
+  verdict row_tag 0 "tag table or response buffer not found"
+} else {
+  set box [$tag getBBox]
+  set gap [expr {[um [[$response_ext getBBox] yMin]] - [um [$box yMax]]}]
+  verdict row_tag [expr {[$tag getOrient] eq "MX" && abs($gap - $channel) <= 1.0 && [$box xMax] <= [[$response_ext getBBox] xMax]}] \
+    [format "%s %s, %.1f um below the response row" [$tag getName] [$tag getOrient] $gap]
+}
+
+# HALOS
+# Every macro keeps 40 um free of cells on each side, inside the core, and a
+# placement blockage covers each of those strips.
+lassign [dict get $settings MACRO_PLACE_HALO] halo
+set halo [ord::microns_to_dbu $halo]
+set intruders 0
+set uncovered 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x1 [expr {max([$core xMin], [$box xMin] - $halo)}]
+  set y1 [expr {max([$core yMin], [$box yMin] - $halo)}]
+  set x2 [expr {min([$core xMax], [$box xMax] + $halo)}]
+  set y2 [expr {min([$core yMax], [$box yMax] + $halo)}]
+  foreach strip [list [list $x1 $y1 $x2 [$box yMin]] [list $x1 [$box yMax] $x2 $y2] \
+                      [list $x1 [$box yMin] [$box xMin] [$box yMax]] [list [$box xMax] [$box yMin] $x2 [$box yMax]]] {
+    lassign $strip sx1 sy1 sx2 sy2
+    if {$sx2 <= $sx1 || $sy2 <= $sy1} continue
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      if {[$b xMin] <= $sx1 && [$b yMin] <= $sy1 && [$b xMax] >= $sx2 && [$b yMax] >= $sy2} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      incr uncovered
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set c [$inst getBBox]
+    if {[$c xMax] > $x1 && [$c xMin] < $x2 && [$c yMax] > $y1 && [$c yMin] < $y2} {
+      incr intruders
+    }
+  }
+}
+verdict halos [expr {$uncovered == 0 && $intruders == 0}] \
+  "[llength $macros] macros, $uncovered halo strips without a blockage, $intruders cells inside a halo"
+
+# PINS
+# Each port on its planned edge, and on the planned half of it.
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set middle [expr {$die_height / 2}]
+set response_east [expr {$response_ext eq "" ? $die_width : [um [[$response_ext getBBox] xMax]]}]
+set plan {
+  {fclk east 0 1e9}
+  {fclk_rst_n east 0 1e9}
+  {lclk west 0 1e9}
+  {lclk_rst_n west 0 1e9}
+  {link_ready west 0 1e9}
+  {link_rx_* west 0 middle}
+  {link_tx_* west middle 1e9}
+  {fab_req_* east 0 middle}
+  {fab_prb_* east 0 middle}
+  {fab_rsp_* east middle 1e9}
+  {ahb_* north response_east 1e9}
+  {scan_* south 0 1e9}
+  {test_mode south 0 1e9}
+}
+set misplaced {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set rule ""
+  foreach entry $plan {
+    if {[string match [lindex $entry 0] $name]} {
+      set rule $entry
+      break
+    }
+  }
+  incr count
+  set box [$bterm getBBox]
+  if {$rule eq "" || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend misplaced "$name (no plan or unplaced)"
+    continue
+  }
+  lassign $rule pattern edge low high
+  set low [expr {$low eq "middle" ? $middle : ($low eq "response_east" ? $response_east : $low)}]
+  set high [expr {$high eq "middle" ? $middle : $high}]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  switch $edge {
+    west {set ok [expr {$x < 1.0 && $y >= $low && $y <= $high}]}
+    east {set ok [expr {$x > $die_width - 1.0 && $y >= $low && $y <= $high}]}
+    south {set ok [expr {$y < 1.0 && $x >= $low && $x <= $high}]}
+    north {set ok [expr {$y > $die_height - 1.0 && $x >= $low && $x <= $high}]}
+  }
+  if {!$ok} {
+    lappend misplaced [format "%s at (%.1f, %.1f), planned %s" $name $x $y $edge]
+  }
+}
+verdict pins [expr {[llength $misplaced] == 0}] \
+  "$count ports, [llength $misplaced] off plan [lrange $misplaced 0 4]"
+
+# SUPPLY LAYERS
+# Power stops at TopMetal1, which holds the block's supply pins.
+set top_metal2 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+        incr top_metal2
+      }
+    }
+  }
+}
+verdict supply_layers [expr {$top_metal2 == 0}] "$top_metal2 supply shapes on TopMetal2"
+
+# SCAN CHAINS
+# A chain is followed from its scan_in port through the scan inputs (SCD) to
+# its scan_out port. A register's domain is the clock port behind the test
+# clock mux that feeds it, followed back through the tree and the gates.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach pin {A0 CLK A} {
+      set candidate [$inst findITerm $pin]
+      if {$candidate ne "NULL" && $candidate ne ""} {
+        set next $candidate
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+proc next_in_chain {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+      set out [[$iterm getInst] findITerm X]
+      if {[$out getNet] ne "NULL"} {
+        set found [next_in_chain [$out getNet]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc reaches_port {net name} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+      set out [[$iterm getInst] findITerm X]
+      if {[$out getNet] ne "NULL" && [reaches_port [$out getNet] $name]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A first synchronizer stage samples another domain's register or a
+# constant (a reset synchronizer).
+proc first_stage {inst} {
+  set driver [driver_of [[$inst findITerm D] getNet]]
+  if {$driver eq ""} {
+    return 0
+  }
+  set source [$driver getInst]
+  if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+    return 1
+  }
+  if {[$source findITerm CLK] eq "NULL" || [$source findITerm SCD] eq "NULL"} {
+    return 0
+  }
+  return [expr {[clock_port [$source findITerm CLK]] ne [clock_port [$inst findITerm CLK]]}]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set chains {}
+set chained 0
+set problems {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set inst [next_in_chain $net]
+  set domains {}
+  set length 0
+  set last ""
+  while {$inst ne "" && $length <= $scan_flops} {
+    incr length
+    set last $inst
+    set domain [clock_port [$inst findITerm CLK]]
+    if {$domain ni $domains} {
+      lappend domains $domain
+    }
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} break
+    set inst [next_in_chain [$q getNet]]
+  }
+  if {$length == 0} continue
+  incr chained $length
+  lappend chains [list $index $length $domains]
+  if {[llength $domains] != 1} {
+    lappend problems "chain $index mixes [join $domains {, }]"
+  }
+  if {![reaches_port [[$last findITerm Q] getNet] "scan_out\[$index\]"]} {
+    lappend problems "chain $index does not end on scan_out\[$index\]"
+  }
+  if {[first_stage $last]} {
+    lappend problems "chain $index ends on synchronizer stage [$last getName]"
+  }
+}
+if {[llength $chains] == 0} {
+  puts "NOTE scan_chains: not stitched yet, $scan_flops scan flops"
+} else {
+  set summary [lmap chain $chains {format "%d:%d %s" {*}$chain}]
+  verdict scan_chains [expr {[llength $chains] == 8 && [llength $problems] == 0 && $chained == $scan_flops}] \
+    "[llength $chains] chains over $chained of $scan_flops scan flops ([join $summary {, }]) $problems"
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
