@@ -39,7 +39,7 @@ Plan review
      - serious as written
      - Allocation owns the port and posted writes skip the table. Completed transactions wait in per-tag
        release-pending flops, and a tag is freed only after its entry has been read.
-     - workload run with a read allocated in the cycle after another read's last response and every response's
+     - probe_merge run with a read allocated in the cycle after another read's last response and every response's
        ``unit_id`` and ``src_tag`` checked, and the pipeline model
    * - DR-4
      - A 64-byte posted write has its command on the fabric at 69 ns with beats 1 to 5 stored, and the link resets at
@@ -57,8 +57,8 @@ Plan review
      - The link reset handshake. The ``fclk`` side drains, clears its halves of every crossing and credit counter
        and acknowledges, and the ``lclk`` side clears its halves after that. No link credit is granted before
        ``link_ready`` rises, and responses of requests outstanding at the reset are dropped.
-     - link_reset run with resets at several points of sustained traffic, a write and a read as soon as credits
-       allow, and forty resets in a row
+     - link_reset run with resets at several points of sustained traffic and a write and a read as soon as credits
+       allow, and link_reset_loop run with forty resets in a row
    * - DR-6
      - Egress streams a slot at one beat per cycle, so the header and beats 0 to 4 have left when a double error in
        beat 5 is decoded, and the link port has no way to mark it.
@@ -73,7 +73,7 @@ Plan review
      - serious
      - The hub releases ``fclk_rst_n`` synchronously to ``fclk``. The AHB front end takes it directly and holds the
        data phase with wait states until the rest of the ``fclk`` domain is out of reset.
-     - hub_reset and regs runs with a write and read-back in the first cycle after ``fclk_rst_n`` rises, and the
+     - hub_reset and registers runs with a write and read-back in the first cycle after ``fclk_rst_n`` rises, and the
        link_reset run with the same in the first cycle after a link reset ends
    * - DR-8
      - The reset synchronizer flops are scan flops. Shifting a 0011 pattern puts a 0 on a synchronizer output, which
@@ -162,4 +162,4 @@ through the fixed plan, and the resolution is now part of the specification.
      - Each link reset can lose response slots.
      - serious
      - All 32 slots are marked free after the drain and before the acknowledgement.
-     - link_reset run with forty resets in a row
+     - link_reset_loop run with forty resets in a row

@@ -272,7 +272,13 @@ specification and in doc/interface.rst where it concerns the ports.
 #. A non-posted write reserves one release crossing entry at issue, returned
    when link egress sends its target done. Reads are bounded by their slots.
    The number of write reservations is a sizing choice of the specification
-   (one in the model).
+   (one in the model). The RTL bounds the same releases another way: a
+   completed transaction keeps its tag in its release-pending flop until the
+   picker has room for it in the release crossing, so at most 40 target done
+   releases can wait and the collector still never stalls. The model checks
+   the reservation, not this bound. The bound is exercised by the testbench's
+   credits run, which holds link transmit credits at 0 behind non-posted
+   writes.
 #. During a link flush, credits freed on the fabric side are not returned, and
    CREDIT_INIT is granted afresh after the handshake. The fabric side clears
    the target done entries of the release crossing when it sees the reset. A

@@ -291,6 +291,30 @@ of the collector pipeline with its bypass, the dependency set and clear, and the
 both outside CI. Each counterexample becomes a testbench case, and the rule that closes it is written into this
 section.
 
+Writing the models settled these points, which the RTL follows:
+
+- A read without ``pass_pw`` returns data no older than the last posted write of its stream that arrived before it.
+  Whether it sees a processor write made while it is outstanding is left to the fabric.
+- No order is assumed between the posted and the non-posted channel at the home.
+- A probe can meet a modified line before the home has invalidated it for an older DMA write, and its dirty data then
+  wins over memory data. This is why a read waits for write-done and not for issue.
+- A read probe to a modified line returns the dirty data and leaves the line with its owner. The bridge never writes
+  probe data to memory.
+- While a cut-through posted write holds the request channel, no non-posted request issues.
+- A completed transaction keeps its tag until the picker has room for its release in the release crossing, so
+  target-done releases cannot pile up while the link has no transmit credit.
+- During a link flush the flush acknowledgement frees every response slot, including those whose release still waits
+  in the crossing, and ``CREDIT_INIT`` is granted afresh afterwards.
+- The C2 bypass carries the count and state that C2 writes back. The dirty mask of a slot is read and written in C2,
+  so a memory beat right behind a dirty beat of the same index sees its mask bit. A mask looked up in C1 would need
+  the same bypass as the count, as the pipeline model shows.
+- A posted write-done completes from C2 without a tag table access.
+- The picker takes the lowest-numbered release-pending tag. Tags and slots are allocated lowest-numbered first.
+- The dependency vector of a new non-posted entry includes a posted write taken in the same cycle only when its
+  arrival stamp is older.
+
+doc/models.rst gives the models' sizes, results, what they leave out and the testbench case of each counterexample.
+
 Resets
 ------
 
@@ -629,8 +653,13 @@ A posted entry and its link command credit are held from the command's arrival u
 ``POSTED_DEPTH`` x 90 ns. The bridge's own share is about 140 ns (82 ns to issue, and the write-done and credit return
 through the crossing). With 16 entries the home's write-done latency and the link's credit loop together may take
 about 1.3 us (8 entries, 0.58 us, and 24 entries, 2.0 us). An entry costs about 70 flops and its select logic, about
-5,000 um2, so each step of 8 entries moves the core by about 0.08 mm2. We plan 16. The choice is fixed at RTL freeze
-from the synthesized area and the workload's ``posted_write_interval_lclk``.
+5,000 um2, so each step of 8 entries moves the core by about 0.08 mm2.
+
+The depth is set by the cell count, which the specification estimates at about 31,000. The first Yosys synthesis of
+the complete RTL (flat, slow-corner Liberty, macros as black boxes, no buffers or ties) gave 15,155, 15,905 and
+16,794 logic cells at ``POSTED_DEPTH`` 8, 16 and 24. We set 24, the nearest to the estimate, which also gives the
+longest write-done loop (2.0 us). The design is still about 14,000 cells under the estimate at that depth. No logic
+was added or removed to move the count.
 
 Posted-write latency
 ~~~~~~~~~~~~~~~~~~~~
