@@ -4,7 +4,8 @@ module ahb_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        domain_ready,
+  input  logic        domain_rst_n,
+  input  logic        domain_released,
 
   // AHB-LITE PORT
   input  logic        ahb_hsel,
@@ -60,23 +61,29 @@ module ahb_regs #(
 
   // ADDRESS PHASE
   // A transfer in the first cycle after the hub reset is taken here, and its data phase
-  // waits until the rest of the fabric clock domain is out of reset.
+  // waits until the rest of the fabric clock domain is out of reset. Only these flops
+  // use the port reset, and the register file waits for the synchronized one.
   logic       address_phase;
   logic       write_pending;
+  logic       read_pending;
+  logic       read_stalled;
   logic [3:0] write_word;
   logic       write_mapped;
   logic       write_now;
-  logic [3:0] read_word;
-  logic       read_mapped;
+  logic [3:0] address_word;
+  logic       address_block;
+  logic       address_mapped;
 
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign read_word = ahb_haddr[5:2];
-  assign read_mapped = (ahb_haddr[11:6] == 6'd0) & (ahb_haddr[5:2] <= 4'd11);
+  assign address_word = ahb_haddr[5:2];
+  assign address_block = (ahb_haddr[11:6] == 6'd0);
+  assign address_mapped = address_block & (address_word <= 4'd11);
   assign write_now = write_pending & ahb_hreadyout;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+      read_pending <= 1'b0;
       write_word <= 4'd0;
       write_mapped <= 1'b0;
       ahb_hreadyout <= 1'b0;
@@ -84,15 +91,19 @@ module ahb_regs #(
     end else begin
       if (address_phase) begin
         write_pending <= ahb_hwrite;
-        write_word <= read_word;
-        write_mapped <= read_mapped;
-      end else if (write_now) begin
+        read_pending <= ~ahb_hwrite;
+        write_word <= address_word;
+        write_mapped <= address_mapped;
+      end else if (ahb_hreadyout) begin
         write_pending <= 1'b0;
+        read_pending <= 1'b0;
       end
-      ahb_hreadyout <= domain_ready;
+      ahb_hreadyout <= domain_released;
       ahb_hresp <= 1'b0;
     end
   end
+
+  assign read_stalled = read_pending & ~ahb_hreadyout;
 
   // WRITE STROBES
   logic write_ctrl;
@@ -122,8 +133,8 @@ module ahb_regs #(
   assign corrected_delta = link_corrected_count - corrected_seen;
   assign poison_delta = link_poison_count - poison_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge domain_rst_n) begin
+    if (!domain_rst_n) begin
       corrected_seen <= 4'd0;
       poison_seen <= 4'd0;
       malformed_seen <= 4'd0;
@@ -141,8 +152,8 @@ module ahb_regs #(
   logic nonposted_sent_held;
   logic response_sent_held;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge domain_rst_n) begin
+    if (!domain_rst_n) begin
       posted_sent_held <= 1'b0;
       nonposted_sent_held <= 1'b0;
       response_sent_held <= 1'b0;
@@ -208,8 +219,8 @@ module ahb_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge domain_rst_n) begin
+    if (!domain_rst_n) begin
       issue_enable <= 1'b1;
       probe_count <= 3'd2;
       credit_init <= CREDIT_INIT_RESET;
@@ -247,35 +258,51 @@ module ahb_regs #(
 
   // READ DATA
   // A write in its data phase is forwarded to the read behind it. Counters are read as they stand.
+  // The address arrives late in its cycle, so it only selects among finished words. A read held
+  // in wait states after the hub reset selects with its captured address through a second mux,
+  // once the register file is out of reset.
+  logic [31:0] word_value [12];
+  logic [11:0] address_select;
+  logic [11:0] held_select;
+  logic [31:0] address_value;
+  logic [31:0] held_value;
   logic [31:0] read_value;
 
+  assign word_value[0] = ID_VALUE;
+  assign word_value[1] = {31'd0, issue_enable_next};
+  assign word_value[2] = {29'd0, probe_count_next};
+  assign word_value[3] = credit_init_next;
+  assign word_value[4] = {25'd0, error_status & ~(write_status ? ahb_hwdata[6:0] : 7'd0)};
+  assign word_value[5] = {16'd0, write_corrected ? 16'd0 : corrected_total};
+  assign word_value[6] = {16'd0, write_uncorrectable ? 16'd0 : uncorrectable_total};
+  assign word_value[7] = posted_total;
+  assign word_value[8] = nonposted_total;
+  assign word_value[9] = response_total;
+  assign word_value[10] = {15'd0, inject_arm_next, 2'd0, inject_fields_next[12:11], 1'b0,
+                           inject_fields_next[10:8], inject_fields_next[7:0]};
+  assign word_value[11] = {3'd0, posted_in_use, 2'd0, slots_in_use, 2'd0, tags_in_use, 5'd0,
+                           link_reset_active, link_up, ahb_hreadyout};
+
+  for (genvar word = 0; word < 12; word++) begin : g_read_select
+    assign address_select[word] = address_block & (address_word == 4'(word));
+    assign held_select[word] = write_mapped & (write_word == 4'(word));
+  end
+
   always_comb begin
-    read_value = 32'd0;
-    if (read_mapped) begin
-      case (read_word)
-        4'd0: read_value = ID_VALUE;
-        4'd1: read_value = {31'd0, issue_enable_next};
-        4'd2: read_value = {29'd0, probe_count_next};
-        4'd3: read_value = credit_init_next;
-        4'd4: read_value = {25'd0, error_status & ~(write_status ? ahb_hwdata[6:0] : 7'd0)};
-        4'd5: read_value = {16'd0, write_corrected ? 16'd0 : corrected_total};
-        4'd6: read_value = {16'd0, write_uncorrectable ? 16'd0 : uncorrectable_total};
-        4'd7: read_value = posted_total;
-        4'd8: read_value = nonposted_total;
-        4'd9: read_value = response_total;
-        4'd10: read_value = {15'd0, inject_arm_next, 2'd0, inject_fields_next[12:11], 1'b0,
-                             inject_fields_next[10:8], inject_fields_next[7:0]};
-        4'd11: read_value = {3'd0, posted_in_use, 2'd0, slots_in_use, 2'd0, tags_in_use, 5'd0,
-                             link_reset_active, link_up, domain_ready};
-        default: read_value = 32'd0;
-      endcase
+    address_value = 32'd0;
+    held_value = 32'd0;
+    for (int word = 0; word < 12; word++) begin
+      address_value = address_value | (address_select[word] ? word_value[word] : 32'd0);
+      held_value = held_value | (held_select[word] ? word_value[word] : 32'd0);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  assign read_value = read_stalled ? held_value : address_value;
+
+  always_ff @(posedge clk or negedge domain_rst_n) begin
+    if (!domain_rst_n) begin
       ahb_hrdata <= 32'd0;
-    end else if (address_phase && !ahb_hwrite) begin
+    end else if ((address_phase && !ahb_hwrite) || read_stalled) begin
       ahb_hrdata <= read_value;
     end
   end

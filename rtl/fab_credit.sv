@@ -110,7 +110,16 @@ module fab_credit #(
 
   assign normal = (state == FABRIC_NORMAL);
   assign flush = (state == FABRIC_FLUSH);
-  assign clear = (state == FABRIC_FLUSH) & drained;
+
+  // The clear is a register in the first acknowledge cycle, because it resets every crossing
+  // pointer and the drain check behind it is deep. The acknowledge leaves with it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear <= 1'b0;
+    end else begin
+      clear <= (state == FABRIC_FLUSH) & drained;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,7 +129,7 @@ module fab_credit #(
       link_reset_event <= 1'b0;
     end else begin
       state <= state_next;
-      flush_ack <= (state_next == FABRIC_ACK);
+      flush_ack <= (state == FABRIC_ACK);
       link_reset_event <= (state == FABRIC_NORMAL) & ~link_active;
       if (clear) begin
         credit_shadow <= {clamp6(credit_init[29:24], 6'd32), clamp6(credit_init[21:16], 6'd32),

@@ -87,6 +87,7 @@ module issoire_iocb #(
   // RESETS
   // The lclk bulk resets with either port, and the lclk halves of the crossings only with the hub.
   logic fclk_domain_rst_n;
+  logic fclk_domain_released;
   logic lclk_domain_rst_n;
   logic lclk_hub_rst_n;
 
@@ -94,21 +95,24 @@ module issoire_iocb #(
     .clk       (fclk_tree),
     .rst_n_in  (fclk_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (fclk_domain_rst_n)
+    .rst_n_out (fclk_domain_rst_n),
+    .released  (fclk_domain_released)
   );
 
   rst_sync u_lclk_rst_sync (
     .clk       (lclk_tree),
     .rst_n_in  (lclk_rst_n & fclk_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (lclk_domain_rst_n)
+    .rst_n_out (lclk_domain_rst_n),
+    .released  ()
   );
 
   rst_sync u_lclk_hub_rst_sync (
     .clk       (lclk_tree),
     .rst_n_in  (fclk_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (lclk_hub_rst_n)
+    .rst_n_out (lclk_hub_rst_n),
+    .released  ()
   );
 
   // CONTROL SIGNALS
@@ -730,7 +734,7 @@ module issoire_iocb #(
     .source_count (),
     .source_gray  (),
     .dest_clk     (fclk_tree),
-    .dest_rst_n   (fclk_rst_n),
+    .dest_rst_n   (fclk_domain_rst_n),
     .dest_gray    (),
     .dest_count   (link_corrected_count)
   );
@@ -743,7 +747,7 @@ module issoire_iocb #(
     .source_count (),
     .source_gray  (),
     .dest_clk     (fclk_tree),
-    .dest_rst_n   (fclk_rst_n),
+    .dest_rst_n   (fclk_domain_rst_n),
     .dest_gray    (),
     .dest_count   (link_poison_count)
   );
@@ -756,7 +760,7 @@ module issoire_iocb #(
     .source_count (),
     .source_gray  (),
     .dest_clk     (fclk_tree),
-    .dest_rst_n   (fclk_rst_n),
+    .dest_rst_n   (fclk_domain_rst_n),
     .dest_gray    (),
     .dest_count   (malformed_count)
   );
@@ -769,7 +773,7 @@ module issoire_iocb #(
     .source_count (),
     .source_gray  (),
     .dest_clk     (fclk_tree),
-    .dest_rst_n   (fclk_rst_n),
+    .dest_rst_n   (fclk_domain_rst_n),
     .dest_gray    (),
     .dest_count   (overflow_count)
   );
@@ -783,7 +787,7 @@ module issoire_iocb #(
 
   sync_2ff u_inject_done_sync (
     .clk   (fclk_tree),
-    .rst_n (fclk_rst_n),
+    .rst_n (fclk_domain_rst_n),
     .d     (inject_link_done),
     .q     (inject_link_done_synced)
   );
@@ -792,7 +796,8 @@ module issoire_iocb #(
   ahb_regs #(.POSTED_DEPTH(POSTED_DEPTH)) u_ahb_regs (
     .clk                   (fclk_tree),
     .rst_n                 (fclk_rst_n),
-    .domain_ready          (fclk_domain_rst_n),
+    .domain_rst_n          (fclk_domain_rst_n),
+    .domain_released       (fclk_domain_released),
     .ahb_hsel              (ahb_hsel),
     .ahb_haddr             (ahb_haddr),
     .ahb_htrans            (ahb_htrans),

@@ -56,6 +56,17 @@ package issoire_pkg;
     return column;
   endfunction
 
+  // Payload bits that enter check bit row
+  function automatic logic [71:0] hsiao_row(input int row);
+    logic [71:0] mask;
+    logic [7:0] column;
+    for (int index = 0; index < 72; index++) begin
+      column = hsiao_column(index);
+      mask[index] = column[row];
+    end
+    return mask;
+  endfunction
+
   // Gray code to binary, for pointers up to 16 bits
   function automatic logic [15:0] gray_to_bin(input logic [15:0] gray);
     logic [15:0] bin;

@@ -62,7 +62,7 @@ module ordering_unit
   logic [IW-1:0]           free_index_next;
   logic                    free_any_next;
   logic                    posted_enqueue;
-  logic [IW-1:0]           order_head_index;
+  logic [IW-1:0]           head_index;
   logic [44:0]             posted_payload [POSTED_DEPTH];
   logic [4:0]              posted_unit [POSTED_DEPTH];
 
@@ -75,7 +75,7 @@ module ordering_unit
 
     assign enqueue_onehot[entry] = posted_enqueue & (free_index == IW'(entry));
     assign done_onehot[entry] = posted_done & (posted_done_tag == 6'(entry));
-    assign issue_onehot[entry] = posted_issue & (order_head_index == IW'(entry));
+    assign issue_onehot[entry] = posted_issue & (head_index == IW'(entry));
 
     clk_gate u_payload_gate (
       .clk     (clk),
@@ -187,16 +187,37 @@ module ordering_unit
     end
   end
 
-  assign order_head_index = order_index[order_read];
+  // HEAD INDEX
+  // A registered copy of the order entry at the read position, so that the head payload is one
+  // mux away from a register. An issue loads the next entry, or the index enqueued this cycle.
+  logic [IW-1:0] order_read_following;
+  logic          head_forward;
+
+  assign order_read_following = (order_read == IW'(POSTED_DEPTH - 1)) ? '0 : order_read + 1'b1;
+  assign head_forward = posted_enqueue & (order_count == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_index <= '0;
+    end else if (flush) begin
+      head_index <= '0;
+    end else if (posted_issue) begin
+      if (posted_enqueue && order_write == order_read_following) begin
+        head_index <= free_index;
+      end else begin
+        head_index <= order_index[order_read_following];
+      end
+    end else if (head_forward) begin
+      head_index <= free_index;
+    end
+  end
 
   // POSTED HEAD REGISTER
   // The head reloads one cycle after an issue, which a posted packet of at least two beats hides.
   // A command that enters an empty queue goes straight to the head, to save a cycle of latency.
   logic [39:0] head_payload;
-  logic        head_forward;
 
-  assign head_forward = posted_enqueue & (order_count == '0);
-  assign head_payload = head_forward ? posted_fifo_data[39:0] : posted_payload[order_head_index][39:0];
+  assign head_payload = head_forward ? posted_fifo_data[39:0] : posted_payload[head_index][39:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,7 +227,7 @@ module ordering_unit
       posted_head_addr <= '0;
     end else begin
       posted_head_valid <= normal & ((order_count != '0) | head_forward) & ~posted_issue;
-      posted_head_tag <= 6'(head_forward ? free_index : order_head_index);
+      posted_head_tag <= 6'(head_forward ? free_index : head_index);
       posted_head_count <= head_payload[39:37];
       posted_head_addr <= head_payload[36:0];
     end
@@ -229,25 +250,52 @@ module ordering_unit
     end
   end
 
-  assign stamp_distance = posted_enqueue_count - nonposted_fifo_data[57:52];
+  // POP REGISTER
+  // The crossing's read word is registered before any use, so the stamp check and the
+  // dependency vector start from a flop.
+  logic        np_pop_valid;
+  logic [57:0] np_pop_data;
+  logic        np_enqueue;
+
+  assign nonposted_fifo_pop = normal & ~nonposted_fifo_empty & (~np_pop_valid | np_enqueue);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      np_pop_valid <= 1'b0;
+    end else if (flush) begin
+      np_pop_valid <= 1'b0;
+    end else if (nonposted_fifo_pop) begin
+      np_pop_valid <= 1'b1;
+    end else if (np_enqueue) begin
+      np_pop_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      np_pop_data <= '0;
+    end else if (nonposted_fifo_pop) begin
+      np_pop_data <= nonposted_fifo_data;
+    end
+  end
+
+  assign stamp_distance = posted_enqueue_count - np_pop_data[57:52];
   assign stamp_reached = ~stamp_distance[5];
 
   // NON-POSTED QUEUE
   logic [2:0]              np_write;
   logic [2:0]              np_read;
   logic [3:0]              np_count;
-  logic                    np_enqueue;
   logic [50:0]             np_payload [NP_DEPTH];
   logic [POSTED_DEPTH-1:0] np_depend [NP_DEPTH];
   logic [POSTED_DEPTH-1:0] depend_new;
 
-  assign np_enqueue = normal & ~nonposted_fifo_empty & (np_count != 4'(NP_DEPTH)) & stamp_reached;
-  assign nonposted_fifo_pop = np_enqueue;
+  assign np_enqueue = normal & np_pop_valid & (np_count != 4'(NP_DEPTH)) & stamp_reached;
 
   // Older writes of the same stream, from the valid bits of the next cycle
   for (genvar entry = 0; entry < POSTED_DEPTH; entry++) begin : g_depend
-    assign depend_new[entry] = ~nonposted_fifo_data[51] & posted_valid_keep[entry]
-                             & (posted_unit[entry] == nonposted_fifo_data[44:40]);
+    assign depend_new[entry] = ~np_pop_data[51] & posted_valid_keep[entry]
+                             & (posted_unit[entry] == np_pop_data[44:40]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -281,7 +329,7 @@ module ordering_unit
     );
 
     always_ff @(posedge entry_clk) begin
-      payload <= nonposted_fifo_data[50:0];
+      payload <= np_pop_data[50:0];
     end
 
     assign np_payload[entry] = payload;

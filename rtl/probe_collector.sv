@@ -182,6 +182,8 @@ module probe_collector
   logic       legal;
   logic       counts;
   logic [3:0] count_increment;
+  logic       last_probe;
+  logic       last_other;
   logic       complete;
   logic       dirty_hit;
   logic       data_write;
@@ -208,7 +210,11 @@ module probe_collector
   assign counts = c2_accept & c1_ctl;
   assign memory_done_next = c1_memory_done | (counts & is_memory);
   assign count_next = (counts & is_probe) ? count_increment : c1_count;
-  assign complete = counts & (c1_read ? (memory_done_next & (count_next + 4'd1 == c1_expect)) : 1'b1);
+  // A counting response of a read completes it when one more response reaches the expected
+  // count. Both outcomes are compared from the C1 register, in parallel with the accept.
+  assign last_probe = (c1_count + 4'd2 == c1_expect);
+  assign last_other = (count_increment == c1_expect);
+  assign complete = counts & (c1_read ? (memory_done_next & (is_probe ? last_probe : last_other)) : 1'b1);
 
   assign c2_state_next[15] = c1_busy & ~complete;
   assign c2_state_next[14] = memory_done_next;

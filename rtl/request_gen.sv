@@ -105,7 +105,7 @@ module request_gen
   logic       nonposted_turn;
   logic       channel_busy;
   logic       posted_available;
-  logic [8:0] nonposted_available;
+  logic [8:0] nonposted_available;                // registered, never above the true count
   logic       posted_beat_read;
   logic       posted_beat_poison;
   logic       data_beat;
@@ -113,7 +113,16 @@ module request_gen
 
   assign channel_busy = stream_posted | stream_nonposted;
   assign posted_available = (posted_write_gray != posted_read_gray);
-  assign nonposted_available = nonposted_write_count - nonposted_read_count;
+
+  // The beats of a non-posted write are counted a cycle ahead, with the read pointer after this
+  // cycle's read and the write pointer a cycle late, so the issue check is a short compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nonposted_available <= 9'd0;
+    end else begin
+      nonposted_available <= nonposted_write_count - (nonposted_read_count + 9'(stream_nonposted));
+    end
+  end
 
   // Beats of a cut-through write that never arrive are poisoned during a link reset.
   assign posted_beat_read = stream_posted & posted_available;
@@ -152,7 +161,7 @@ module request_gen
   assign read_ready = nonposted_head_valid & nonposted_head_read & nonposted_credit & probe_credit
                     & free_tag_any & free_slot_any;
   assign write_ready = nonposted_head_valid & ~nonposted_head_read & nonposted_credit & free_tag_any
-                     & (nonposted_available >= {5'd0, 1'b0, nonposted_head_count} + 9'd1);
+                     & (nonposted_available > {6'd0, nonposted_head_count});
   assign choose_nonposted = can_issue & (read_ready | write_ready) & (nonposted_turn | ~posted_ready);
   assign choose_posted = can_issue & posted_ready & ~choose_nonposted;
 
@@ -197,11 +206,22 @@ module request_gen
   assign nonposted_read_increment = stream_nonposted;
 
   // ALLOCATION
-  assign alloc_valid = choose_nonposted;
-  assign alloc_tag = free_tag;
-  assign alloc_read = nonposted_head_read;
-  assign alloc_expect = nonposted_head_read ? {1'b0, probe_count} + 4'd1 : 4'd1;
-  assign alloc_slot = free_slot;
+  // The collector takes the allocation a cycle later, well before the request reaches the fabric.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_valid <= 1'b0;
+      alloc_tag <= 6'd0;
+      alloc_read <= 1'b0;
+      alloc_expect <= 4'd0;
+      alloc_slot <= 5'd0;
+    end else begin
+      alloc_valid <= choose_nonposted;
+      alloc_tag <= free_tag;
+      alloc_read <= nonposted_head_read;
+      alloc_expect <= nonposted_head_read ? {1'b0, probe_count} + 4'd1 : 4'd1;
+      alloc_slot <= free_slot;
+    end
+  end
 
   for (genvar tag = 0; tag < 64; tag++) begin : g_tag_onehot
     assign tag_alloc_onehot[tag] = choose_nonposted & (free_tag == 6'(tag));
@@ -274,11 +294,11 @@ module request_gen
       tags_in_use <= 6'd0;
       slots_in_use <= 6'd0;
     end else begin
-      tags_in_use <= tags_in_use + 6'(choose_nonposted) - 6'(tag_returned);
+      tags_in_use <= tags_in_use + 6'(alloc_valid) - 6'(tag_returned);
       if (clear) begin
         slots_in_use <= 6'd0;
       end else begin
-        slots_in_use <= slots_in_use + 6'(choose_nonposted & nonposted_head_read) - 6'(slot_pop);
+        slots_in_use <= slots_in_use + 6'(alloc_valid & alloc_read) - 6'(slot_pop);
       end
     end
   end
@@ -441,7 +461,8 @@ module request_gen
     end
   end
 
-  // Macro read data goes straight into a register, and the decode takes the next stage.
+  // Macro read data goes straight into a register. The syndrome takes the next stage and the
+  // correction the one after.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -470,22 +491,79 @@ module request_gen
     end
   end
 
-  // DECODE AND OUTPUT REGISTERS
-  logic [71:0] payload;
-  logic        corrected;
-  logic        uncorrectable;
-  logic        s2_data_beat;
-  logic        s2_stored_beat;
+  // SYNDROME STAGE
+  logic [79:0] s2_word;
+  logic [7:0]  s2_syndrome;
+  logic        s3_valid;
+  logic        s3_vc;
+  logic        s3_ctl;
+  logic        s3_missing;
+  logic [63:0] s3_command;
+  logic        s3_probe;
+  logic [33:0] s3_probe_addr;
+  logic [5:0]  s3_probe_tag;
+  logic [71:0] s3_payload;
+  logic [7:0]  s3_syndrome;
 
-  secded_dec u_decode (
-    .word          (s2_from_nonposted ? nonposted_word : posted_word),
-    .payload       (payload),
-    .corrected     (corrected),
-    .uncorrectable (uncorrectable)
-  );
+  assign s2_word = s2_from_nonposted ? nonposted_word : posted_word;
 
-  assign s2_data_beat = s2_valid & ~s2_ctl;
-  assign s2_stored_beat = s2_data_beat & ~s2_missing;
+  for (genvar row = 0; row < CODE_BITS; row++) begin : g_syndrome
+    localparam logic [PAYLOAD_BITS-1:0] ROW_MASK = hsiao_row(row);
+
+    assign s2_syndrome[row] = (^(s2_word[PAYLOAD_BITS-1:0] & ROW_MASK)) ^ s2_word[PAYLOAD_BITS + row];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_vc <= 1'b0;
+      s3_ctl <= 1'b0;
+      s3_missing <= 1'b0;
+      s3_command <= '0;
+      s3_probe <= 1'b0;
+      s3_probe_addr <= '0;
+      s3_probe_tag <= 6'd0;
+      s3_payload <= '0;
+      s3_syndrome <= 8'd0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_vc <= s2_vc;
+      s3_ctl <= s2_ctl;
+      s3_missing <= s2_missing;
+      s3_command <= s2_command;
+      s3_probe <= s2_probe;
+      s3_probe_addr <= s2_probe_addr;
+      s3_probe_tag <= s2_probe_tag;
+      s3_payload <= s2_word[PAYLOAD_BITS-1:0];
+      s3_syndrome <= s2_syndrome;
+    end
+  end
+
+  // CORRECTION AND OUTPUT REGISTERS
+  logic [PAYLOAD_BITS-1:0] flip;
+  logic [CODE_BITS-1:0]    check_flip;
+  logic [71:0]             payload;
+  logic                    corrected;
+  logic                    uncorrectable;
+  logic                    s3_data_beat;
+  logic                    s3_stored_beat;
+
+  for (genvar index = 0; index < PAYLOAD_BITS; index++) begin : g_flip
+    localparam logic [CODE_BITS-1:0] COLUMN = hsiao_column(index);
+
+    assign flip[index] = (s3_syndrome == COLUMN);
+  end
+
+  for (genvar row = 0; row < CODE_BITS; row++) begin : g_check_flip
+    assign check_flip[row] = (s3_syndrome == CODE_BITS'(1 << row));
+  end
+
+  assign payload = s3_payload ^ flip;
+  assign corrected = (|flip) | (|check_flip);
+  assign uncorrectable = (|s3_syndrome) & ~corrected;
+
+  assign s3_data_beat = s3_valid & ~s3_ctl;
+  assign s3_stored_beat = s3_data_beat & ~s3_missing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -502,21 +580,21 @@ module request_gen
       corrected_event <= 1'b0;
       poison_event <= 1'b0;
     end else begin
-      fab_req_valid <= s2_valid;
-      fab_req_vc <= s2_vc;
-      fab_req_ctl <= s2_valid & s2_ctl;
-      fab_req_data <= s2_ctl ? s2_command : (s2_stored_beat ? payload[63:0] : 64'd0);
-      fab_req_be <= s2_stored_beat ? payload[71:64] : 8'd0;
-      fab_req_poison <= s2_data_beat & (s2_missing | uncorrectable);
-      fab_prb_valid <= s2_probe;
-      fab_prb_addr <= s2_probe_addr;
-      fab_prb_tag <= s2_probe_tag;
+      fab_req_valid <= s3_valid;
+      fab_req_vc <= s3_vc;
+      fab_req_ctl <= s3_valid & s3_ctl;
+      fab_req_data <= s3_ctl ? s3_command : (s3_stored_beat ? payload[63:0] : 64'd0);
+      fab_req_be <= s3_stored_beat ? payload[71:64] : 8'd0;
+      fab_req_poison <= s3_data_beat & (s3_missing | uncorrectable);
+      fab_prb_valid <= s3_probe;
+      fab_prb_addr <= s3_probe_addr;
+      fab_prb_tag <= s3_probe_tag;
       fab_prb_kind <= 2'd0;
-      corrected_event <= s2_stored_beat & corrected;
-      poison_event <= s2_data_beat & (s2_missing | uncorrectable);
+      corrected_event <= s3_stored_beat & corrected;
+      poison_event <= s3_data_beat & (s3_missing | uncorrectable);
     end
   end
 
-  assign channel_idle = ~channel_busy & ~s1_valid & ~s2_valid;
+  assign channel_idle = ~channel_busy & ~s1_valid & ~s2_valid & ~s3_valid;
 
 endmodule

@@ -3,7 +3,8 @@ module rst_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic released                           // functional release, never replaced
 );
 
   logic reset_stage1;
@@ -21,5 +22,6 @@ module rst_sync (
 
   // Scan shift must never reset a chain, so the port reset takes over in test mode.
   assign rst_n_out = test_mode ? rst_n_in : reset_stage2;
+  assign released = reset_stage2;
 
 endmodule
