@@ -42,6 +42,11 @@ export IOCB_CLOCK_GATE_MIN_REGISTERS = 8
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# REPORTS
+# The stock reports run report_checks from every input, and test_mode selects
+# the clock ahead of the ports' reference pins, where that search never ends.
+export SKIP_REPORT_METRICS = 1
+
 # FLOORPLAN
 # Core area = (macro area + cell area) / 0.53 and width = sqrt(1.6 x core
 # area), with the cell area from the synthesis report (scan flops included).
@@ -71,15 +76,26 @@ export POST_GLOBAL_PLACE_TCL = $(IOCB_ROOT)/flow/dft.tcl
 # The kit's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(IOCB_ROOT)/flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IOCB_ROOT)/flow/post_cts.tcl
+export IOCB_CLOCK_OFFSETS = $(IOCB_ROOT)/flow/clock_offsets.tcl
+export IOCB_SKEW_INTENT = $(IOCB_ROOT)/scripts/skew_intent.csv
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Timing is repaired after the tree, with propagated clocks. The incremental
+# repair at global route is skipped to keep routing short while setup misses
+# stay open.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing stays on Metal2 to Metal5, as global routing does, so that
+# TopMetal1 carries only the grid and TopMetal2 nothing.
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -drc_report_iter_step 5 -verbose 1
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

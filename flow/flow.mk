@@ -38,3 +38,12 @@ flow-check: place
 
 flow-clean:
 	$(FLOW_MAKE) clean_all
+
+# One step of the flow on its saved inputs, as in 'make flow-do-4_1_cts'.
+flow-%:
+	$(FLOW_MAKE) $*
+
+# Feed points for [power] in the sign-off configuration
+power-sources:
+	IOCB_DB=$(FLOW_RESULTS)/3_place.odb IOCB_SOURCES=$(FLOW_WORK)/power_sources.toml \
+	  openroad -exit -no_splash $(IOCB_FLOW_ROOT)/flow/power_sources.tcl

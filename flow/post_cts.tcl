@@ -1,3 +1,5 @@
+source $::env(IOCB_CLOCK_OFFSETS)
+
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the constraints are read again before timing repair.
 set ::clock_tree_built 1

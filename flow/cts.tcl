@@ -1,0 +1,44 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# TEST CLOCK MUXES
+# Placement pulls both muxes toward scan_clk in the south-west gap. Each goes
+# back to its own clock port, so that its tree starts where the clock enters.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::iocb_macro_clock_pins {}
+foreach clock {fclk lclk} {
+  set port [$block findBTerm $clock]
+  set mux [[lindex [[$port getNet] getITerms] 0] getInst]
+  set port_box [$port getBBox]
+  set width [[$mux getMaster] getWidth]
+  set x [expr {max([$core xMin] + 4 * $row_height,
+                   min([$core xMax] - $width - 4 * $row_height, [$port_box xMin]))}]
+  set y [expr {[$core yMin] + $row_height * round(double([$port_box yMin] - [$core yMin]) / $row_height)}]
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  utl::info FLW 920 "$clock mux [$mux getName] moved to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+
+  # MACRO CLOCK PINS
+  # The tree builder would balance the macros with the registers and ignores
+  # set_clock_latency on their pins. They are taken off the tree here and
+  # hung on it early by clock_offsets.tcl.
+  set tree [[output_iterm $mux] getNet]
+  foreach iterm [$tree getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend ::iocb_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] $clock [$tree getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 921 "[llength $::iocb_macro_clock_pins] macro clock pins taken off the trees"
