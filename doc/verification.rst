@@ -83,12 +83,16 @@ Each run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or with ``BENC
      - DR-3
    * - ``credits``
      - Non-posted, posted and probe credits of the fabric held in turn, every non-posted tag held, every response
-       slot held, and response credits at 0 after a link reset. Posted writes must carry on in every case, and the
+       slot held, and response credits at 0 after a link reset. With 40 posted beats left unread, the posted data
+       credits held by the link layer must fit the rest of the 256-beat buffer. After 260 response credits are
+       returned at once, 24 responses must leave with no further return, so the counters saturate instead of
+       wrapping. Posted writes must carry on in every case, and the
        held channel must stop at exactly the credits it had.
      - DR-5
    * - ``ecc``
      - Single and double errors injected with ``ERR_INJECT`` into beats 0, 3 and 7 of both inbound buffers and beats
-       0, 5 and 7 of the response buffer, with the counters and flags checked. Double errors in beats 0 and 7 of four slots of a 16-read stream, which must
+       0, 5 and 7 of the response buffer, with the counters and flags checked. Single errors go into every beat of
+       both inbound buffers and ten response beats, so the link-side corrected count passes 8 before it is read. Double errors in beats 0 and 7 of four slots of a 16-read stream, which must
        still leave at one beat per cycle with the poisoned beats marked.
      - DR-6
    * - ``nonposted``
@@ -151,5 +155,12 @@ Limits
 ------
 
 The counters are not run to saturation or wrap, because that takes 65,535 or 2\ :sup:`32` events. Response command and
-data credits are returned up to 8 of each, since the interface gives no maximum. The reserved command kinds name no
+data credits are returned up to 8 of each in normal traffic, and once 260 at a time, since the interface gives no
+maximum. The reserved command kinds name no
 channel, so the testbench spends a posted command credit on each and checks the credits again after a link reset.
+
+Some mutants cannot be reached from the ports. A lost reset on the second stage of the link-side corrected-error
+synchronizer is flushed, because the ``fclk`` reset synchronizer holds the stage in reset for two clock edges while
+its input is already 0. An inverted ``lclk`` at the clock mux only moves the link domain by half a period, which a
+cycle-based testbench with asynchronous clocks cannot tell apart. No test has yet been found for an ``order_index`` write
+without an enqueue, which appears to be overwritten before the head reaches it.
