@@ -453,9 +453,10 @@ Register port
      - 32
      - Read data, in the data phase.
 
-Transfers have no wait state, except after a hub reset. An address phase in the first cycle after ``fclk_rst_n``
-rises is taken, and its data phase is held with ``ahb_hreadyout`` at 0 until the rest of the ``fclk`` domain has
-left reset, which takes at most 4 cycles. The registers are reached normally during and after a link reset.
+A write has no wait state. A read has one wait state, in which the word at the captured address is selected, so
+the address goes straight into a register. An address phase in the first cycle after ``fclk_rst_n`` rises is
+taken, and its data phase is held with ``ahb_hreadyout`` at 0 until the rest of the ``fclk`` domain has left reset,
+which takes at most 4 cycles. The registers are reached normally during and after a link reset.
 Unmapped addresses read 0 and ignore writes, and writes to read-only fields are ignored.
 
 .. list-table::

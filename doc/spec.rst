@@ -752,9 +752,10 @@ mean, clock to Q 0.45, output buffer into 10 or 20 fF 0.25, wire 0.05). Every li
 straight into a register and every output comes from one, and the port registers sit at their pins within 300 ps of
 their domain's mean arrival.
 
-An AHB read has no wait state, so ``ahb_hrdata`` is loaded at the end of the address phase. The address-phase inputs
-pass the register decode and the read select (about 1.3 ns) before that register, 2.1 ns in all against 2.94 ns.
-Every AHB output comes straight from a register.
+An AHB read takes one wait state. The address phase is captured in registers with no more than the word decode in
+front of them, and the word is selected in the wait state from the captured address. The first placement without
+the wait state left the decode into ``ahb_hrdata`` 0.6 to 2.3 ns short at slow, with the result depending on where
+the register block landed. Every AHB output comes straight from a register.
 
 Two-port read path
 ~~~~~~~~~~~~~~~~~~

@@ -92,10 +92,10 @@ export MAX_ROUTING_LAYER = Metal5
 # repair at global route is skipped to keep routing short while setup misses
 # stay open.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stays on Metal2 to Metal5, as global routing does, so that
-# TopMetal1 carries only the grid and TopMetal2 nothing.
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -drc_report_iter_step 5 -verbose 1
+# Detailed routing keeps to the layers that fastroute.tcl sets (Metal2 to
+# Metal5), so that TopMetal1 carries only the grid and TopMetal2 nothing. The
+# router takes them from set_routing_layers, and no longer as arguments.
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 5 -verbose 1
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

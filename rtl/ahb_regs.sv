@@ -62,7 +62,8 @@ module ahb_regs #(
   // ADDRESS PHASE
   // A transfer in the first cycle after the hub reset is taken here, and its data phase
   // waits until the rest of the fabric clock domain is out of reset. Only these flops
-  // use the port reset, and the register file waits for the synchronized one.
+  // use the port reset, and the register file waits for the synchronized one. A read
+  // takes one wait state, so that the address goes straight into a register.
   logic       address_phase;
   logic       write_pending;
   logic       read_pending;
@@ -98,7 +99,7 @@ module ahb_regs #(
         write_pending <= 1'b0;
         read_pending <= 1'b0;
       end
-      ahb_hreadyout <= domain_released;
+      ahb_hreadyout <= domain_released & ~(address_phase & ~ahb_hwrite);
       ahb_hresp <= 1'b0;
     end
   end
@@ -257,53 +258,43 @@ module ahb_regs #(
   assign inject_beat = inject_fields[10:8];
 
   // READ DATA
-  // A write in its data phase is forwarded to the read behind it. Counters are read as they stand.
-  // The address arrives late in its cycle, so it only selects among finished words. A read held
-  // in wait states after the hub reset selects with its captured address through a second mux,
-  // once the register file is out of reset.
+  // The word is selected in the wait state from the captured address. A write before the read
+  // has ended its data phase by then, so plain register values are read. Counters are read as
+  // they stand. After the hub reset the wait lasts until the register file is out of reset.
   logic [31:0] word_value [12];
-  logic [11:0] address_select;
   logic [11:0] held_select;
-  logic [31:0] address_value;
   logic [31:0] held_value;
-  logic [31:0] read_value;
 
   assign word_value[0] = ID_VALUE;
-  assign word_value[1] = {31'd0, issue_enable_next};
-  assign word_value[2] = {29'd0, probe_count_next};
-  assign word_value[3] = credit_init_next;
-  assign word_value[4] = {25'd0, error_status & ~(write_status ? ahb_hwdata[6:0] : 7'd0)};
-  assign word_value[5] = {16'd0, write_corrected ? 16'd0 : corrected_total};
-  assign word_value[6] = {16'd0, write_uncorrectable ? 16'd0 : uncorrectable_total};
+  assign word_value[1] = {31'd0, issue_enable};
+  assign word_value[2] = {29'd0, probe_count};
+  assign word_value[3] = credit_init;
+  assign word_value[4] = {25'd0, error_status};
+  assign word_value[5] = {16'd0, corrected_total};
+  assign word_value[6] = {16'd0, uncorrectable_total};
   assign word_value[7] = posted_total;
   assign word_value[8] = nonposted_total;
   assign word_value[9] = response_total;
-  assign word_value[10] = {15'd0, inject_arm_next, 2'd0, inject_fields_next[12:11], 1'b0,
-                           inject_fields_next[10:8], inject_fields_next[7:0]};
+  assign word_value[10] = {15'd0, inject_arm, 2'd0, inject_fields[12:11], 1'b0, inject_fields[10:8], inject_fields[7:0]};
   assign word_value[11] = {3'd0, posted_in_use, 2'd0, slots_in_use, 2'd0, tags_in_use, 5'd0,
-                           link_reset_active, link_up, ahb_hreadyout};
+                           link_reset_active, link_up, domain_released};
 
   for (genvar word = 0; word < 12; word++) begin : g_read_select
-    assign address_select[word] = address_block & (address_word == 4'(word));
     assign held_select[word] = write_mapped & (write_word == 4'(word));
   end
 
   always_comb begin
-    address_value = 32'd0;
     held_value = 32'd0;
     for (int word = 0; word < 12; word++) begin
-      address_value = address_value | (address_select[word] ? word_value[word] : 32'd0);
       held_value = held_value | (held_select[word] ? word_value[word] : 32'd0);
     end
   end
 
-  assign read_value = read_stalled ? held_value : address_value;
-
   always_ff @(posedge clk or negedge domain_rst_n) begin
     if (!domain_rst_n) begin
       ahb_hrdata <= 32'd0;
-    end else if ((address_phase && !ahb_hwrite) || read_stalled) begin
-      ahb_hrdata <= read_value;
+    end else if (read_stalled) begin
+      ahb_hrdata <= held_value;
     end
   end
 

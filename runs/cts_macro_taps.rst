@@ -56,3 +56,28 @@ setup WNS -8.13 ns before, -2.485 ns after (911 endpoints left, on the long deco
 and 710 hold buffers for hold slack 0.100 ns at the margin, 1.70% of standard-cell area.
 
 Not judged here: offsets after routing, which ``make skew-schedule`` on ``6_final.odb`` gives.
+
+On the pipelined RTL
+--------------------
+
+``base`` at e54719d, after the tree (placement parasitics, ``make skew-schedule`` on ``4_cts.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean / skew / insertion, slow (ns)
+     - mean / skew / insertion, fast (ns)
+   * - fclk
+     - 2.203 / 0.391 / 2.402
+     - 1.138 / 0.303 / 1.321
+   * - lclk
+     - 2.103 / 0.422 / 2.368
+     - 1.088 / 0.305 / 1.299
+
+Seventeen of the 19 offsets lie within 150 ps of -0.6 ns. The write ports of the east inbound macros miss:
+``u_posted_buf.u_ram_ext/A_CLK`` at -0.366 ns and ``u_nonposted_buf.u_ram_ext/A_CLK`` at -0.373 ns (229 and 222 ps
+late). Five lclk pins share the tap ``delaynet_10_lclk``, so the earlier nodes near the root were full at the fanout
+limit of 8 before the east pins were served, and the mux output is no tap. Not fixed yet. The likely fix is a
+macro trunk of its own: one buffer on the mux output that feeds only the macro chains, so that the far pins can
+start from the root. 788 hold buffers, 1.84% of standard-cell area.
