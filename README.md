@@ -7,10 +7,10 @@ writes, reads and probes, collects probe responses with dirty data, and returns 
 to the link. Registers are on an AHB-Lite port on the north edge. The block is one flat level with ten SRAM macros
 (three 256x80 two-port buffers and a 64x64 tag table), full scan in eight chains and clock gating.
 
-**It is not signed off.** The design has been placed and its clock trees built; routing and the whole sign-off run
-are the next work. What is closed and open is listed below.
+**It is not signed off.** The first pass went to a routed GDS (commit e54719d, run base_full1) and the whole
+`signoff run` on it fails; every miss stands in signoff/pending. What is closed and open is listed below.
 
-![placement](runs/place.png)
+![routed layout](runs/route.png)
 
 ## Targets and results
 
@@ -31,7 +31,12 @@ Figures name the commit of the design and the run that gave them. Runs are recor
 | skew within a domain | 0.6 ns | fclk 0.48 ns, lclk 0.48 ns after the tree | d259645 on the first RTL, runs/cts_macro_taps.rst |
 | scheduled macro offsets | within 150 ps after routing | within 128 ps after the tree; not yet measured after routing | d259645 on the first RTL |
 | hold buffers | under 8% of cell area | 1.70% after the tree | d259645 on the first RTL |
-| setup and hold in both modes at slow and fast, IR drop, DRC, LVS | sign-off | not yet run on a routed design | open |
+| fclk setup after the tree, AHB read with a wait state | 0 | +0.001 ns after repair, 650 hold buffers | d2d3045, clock-tree stage only |
+| setup, both modes, signed off | 0 | -6.50 ns slow, -0.63 ns typical, met at fast | e54719d, base_full1, `build/signoff/full1` |
+| hold, both modes, signed off | 0 | -0.074 ns slow, -0.023 ns fast (tag table data inputs) | e54719d, base_full1 |
+| router markers, antenna | 0 | 0, 0 | e54719d, base_full1 |
+| LVS | clean | one VDD to VSS short | e54719d, base_full1 |
+| IR drop, DRC | 3% per rail, clean | not judged: unpowered offset buffers stop the IR check, DRC unfinished | e54719d, base_full1 |
 
 ## What is closed
 
@@ -49,10 +54,13 @@ Figures name the commit of the design and the run that gave them. Runs are recor
 
 ## What is open
 
-- fclk setup at placement is -0.62 ns, against the -0.35 ns bar, on the AHB read path (`ahb_haddr` decoded into
-  `ahb_hrdata` behind 3.9 ns of input delay). A wait state on reads is the intended fix.
-- Routing, GDS, the whole `signoff run` and the skew schedule after routing. Each miss will stand in signoff/pending.
-- The list of items the sign-off has not yet judged is in signoff/pending once the whole run has been made.
+- The routed design is of e54719d, before AHB reads took a wait state, so sign-off's rtl check sees the 33 read data
+  registers differ. The next pass rebuilds from d2d3045.
+- The flow runs no `repair_design` after the clock tree, which leaves 290 slew and 89 capacitance misses at slow and
+  most of the -6.5 ns. `flow/clock_offsets.tcl` leaves its 67 buffers off the supplies, which fails grid and IR.
+- Two lclk macro clock pins miss their offset by 234 and 227 ps after the tree (limit 150 ps).
+- One VDD to VSS short, unlisted crossings, structure items, and the own checks on the routed netlist (scan shift,
+  four-state, current density) are still to be run or fixed. signoff/pending has each with its figure.
 
 ## Tools
 
