@@ -44,7 +44,7 @@
  "reset": {
   "port": "fclk_rst_n",
   "active": "low",
-  "sync": true
+  "sync": false
  },
  "more_resets": [
   {

@@ -25,6 +25,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # ELECTRICAL
 set_max_fanout 8 [current_design]
+# The kit's Liberty allows transitions of 2.5 ns, at which a slow-corner
+# stage costs more than a nanosecond. The flow repairs to the SRAM input
+# limit of 0.6 ns everywhere instead; sign-off judges the Liberty limits.
+set_max_transition 0.6 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports ahb_* -filter "direction == output"]

@@ -227,6 +227,19 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# Every buffer made here joins the supplies by name before it is marked
+# dont_touch, since global_connect passes over dont_touch cells.
+proc ::iocb_supply {inst} {
+  set block [ord::get_db_block]
+  foreach {pin net} {VDD VDD VSS VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      utl::error FLW 933 "[$inst getName] has no $pin pin"
+    }
+    $iterm connect [$block findNet $net]
+  }
+}
+
 # Each pin keeps its best tap.
 set ::iocb_tap_results {}
 dict for {sink hang} $hangs {
@@ -240,13 +253,23 @@ dict for {sink hang} $hangs {
   if {$choice ne [dict get $state $sink current]} {
     ::iocb_chain $sink $buffer $index $node_net $node_x $node_y $x $y
   }
-  $buffer setDoNotTouch 1
-  foreach repeater [dict get $::iocb_repeaters $sink] {
-    $repeater setDoNotTouch 1
+  foreach inst [concat [list $buffer] [dict get $::iocb_repeaters $sink]] {
+    ::iocb_supply $inst
+    $inst setDoNotTouch 1
   }
   lappend ::iocb_tap_results [list $sink $clock [$node_net getName] [llength [dict get $::iocb_repeaters $sink]]]
 }
 global_connect
+foreach inst [$block getInsts] {
+  if {![string match macro_clock_* [$inst getName]]} {
+    continue
+  }
+  foreach pin {VDD VSS} {
+    if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+      utl::error FLW 934 "[$inst getName]/$pin is on no net"
+    }
+  }
+}
 
 estimate_parasitics -placement
 foreach clock {fclk lclk} {

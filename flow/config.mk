@@ -71,6 +71,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(IOCB_ROOT)/flow/dft.tcl
+export POST_RESIZE_TCL = $(IOCB_ROOT)/flow/place_opt.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too.

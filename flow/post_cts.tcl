@@ -5,5 +5,8 @@ source $::env(IOCB_CLOCK_OFFSETS)
 set ::clock_tree_built 1
 source $::env(IOCB_FLOW_SDC)
 estimate_parasitics -placement
+# The tree and the offset buffers load the nets anew, so slew, capacitance
+# and fanout are repaired before setup and hold.
+repair_design_helper
 repair_timing_helper
 detailed_placement

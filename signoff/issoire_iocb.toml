@@ -36,6 +36,61 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, so scan_out is driven only in the placed netlist"
 
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "fab_prb_kind[0]", "fab_prb_kind[1]"]
+reason = "interface.rst: the slave always answers OKAY, and the only probe sent is a read probe (code 0); both ports stay for the bus and fabric protocols"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "interface.rst: every AHB access is a word access (byte offset and size ignored), htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no register has a writable bit at 15:14, 23:22 or 31:30"
+
+# CROSSINGS
+# fclk and lclk are asynchronous. The resets are asserted asynchronously and
+# released through rst_sync; each entry's reason is the scheme of spec.rst.
+
+[[crossing]]
+scheme = "reset"
+from = ["lclk_rst_n"]
+to = ["u_lclk_rst_sync.released", "u_lclk_rst_sync.reset_stage1"]
+modes = ["func"]
+reason = "the link reset is asserted asynchronously and released through the two-stage lclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fclk_rst_n"]
+to = ["u_lclk_hub_rst_sync.released", "u_lclk_hub_rst_sync.reset_stage1", "u_lclk_rst_sync.released", "u_lclk_rst_sync.reset_stage1"]
+modes = ["func"]
+reason = "a hub reset also resets the lclk domain: it is asserted asynchronously there and released through the lclk synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*_fifo.read_gray", "u_*_fifo.write_gray", "u_*_fifo.read_bin[*]", "u_*_fifo.write_bin[*]", "u_*_ptr.source_gray", "u_*_ptr.source_count[*]", "u_*_count.source_gray", "u_*_count.source_count[*]", "u_posted_freed.source_gray", "u_posted_freed.source_count[*]", "u_nonposted_issued.source_gray", "u_nonposted_issued.source_count[*]"]
+reason = "Gray-coded FIFO pointers and event counts into two-flop synchronizers; the top bit of each Gray code equals its binary count's, so synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_credit_mgr.u_fab_credit.flush_ack", "u_credit_mgr.u_link_credit.clear_done", "u_credit_mgr.u_link_credit.link_active", "u_ahb_regs.inject_link_arm", "u_link_ingress.inject_done"]
+reason = "level flags of the link-reset handshake (flush_ack, clear_done, link_active) and of the link error-injection handshake (arm, done), each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_posted_cmd_fifo.g_entry[*].word", "u_nonposted_cmd_fifo.g_entry[*].word", "u_slot_fifo.g_entry[*].word", "u_release_fifo.g_entry[*].word"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written and not rewritten before the synchronized read pointer frees them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.inject_fields"]
+reason = "error-injection fields, held while inject_link_arm is up and taken by the link side only when its synchronized copy rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_credit_mgr.u_fab_credit.credit_shadow"]
+reason = "initial link credits, written before flush_ack rises and taken by the link side only on the clear that follows the synchronized flush_ack"
+
 # POWER
 
 [power]
