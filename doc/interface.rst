@@ -4,7 +4,8 @@ Interface of issoire_iocb
 The bridge has three functional ports and a test port. The link port on the west edge runs on ``lclk`` and carries
 HyperTransport I/O traffic from and to the device chain. The fabric port on the east edge runs on ``fclk`` and
 carries coherent requests, probes and responses. The AHB-Lite register port on the north edge runs on ``fclk``.
-Every functional output comes from a register, and every functional input goes straight into one.
+Every functional output comes from a register, and every functional input goes straight into one. Both are timed
+from the rising edge of the port's clock.
 
 This note gives what a user sees at the ports and registers. It is written so that a testbench can check the block
 from the ports alone.

@@ -47,6 +47,11 @@ model's line data, the expected poison and a response credit. At rest the receiv
 initial values, ``STATUS`` must show no tag, slot or posted entry in use, and ``ERR_STATUS`` and the five counters
 must equal what the ports have shown.
 
+The agents drive and sample at the falling edge, so a domain that launched its outputs on the wrong edge would still
+pass every cycle check. The testbench therefore also checks, in every run, that each link output changes only in the
+time step of a rising ``lclk`` edge and each fabric and AHB output only in that of a rising ``fclk`` edge. A reset
+is exempt while it is asserted, since it clears the output registers at once.
+
 Fabric responses can come in order, with probe responses first, shuffled or alternating, with beats in order or
 shuffled, one tag at a time (back to back on one tag) or interleaved over all open tags, with idle gaps and with
 delays per request. Each of these, and the fabric and response credits, can be held and released by the runs.
@@ -159,8 +164,16 @@ data credits are returned up to 8 of each in normal traffic, and once 260 at a t
 maximum. The reserved command kinds name no
 channel, so the testbench spends a posted command credit on each and checks the credits again after a link reset.
 
-Some mutants cannot be reached from the ports. A lost reset on the second stage of the link-side corrected-error
-synchronizer is flushed, because the ``fclk`` reset synchronizer holds the stage in reset for two clock edges while
-its input is already 0. An inverted ``lclk`` at the clock mux only moves the link domain by half a period, which a
-cycle-based testbench with asynchronous clocks cannot tell apart. No test has yet been found for an ``order_index`` write
-without an enqueue, which appears to be overwritten before the head reaches it.
+Two mutants cannot be reached from the ports in functional operation, and we keep no test for them.
+
+- A lost reset on the second stage of the link-side corrected-error synchronizer (``u_link_corrected_count``). The
+  ``fclk`` reset synchronizer keeps the first stage, and every register that reads the second, in reset from the
+  fall of ``fclk_rst_n`` until two ``fclk`` edges after its rise. The second stage takes the first stage's 0 at the
+  first edge in that time, however short the hub reset, so ``ERR_CORRECTED`` reads 0 from the first access after
+  it. Only ``test_mode``, which hands the port reset straight to the registers, would show the difference, and test
+  mode carries no traffic.
+- An ``order_index`` entry of the ordering unit written in a cycle without an enqueue. The entry written is the one
+  at ``order_write``, which holds a queued write only when all ``POSTED_DEPTH`` entries are queued and unsent. That
+  write is then the head, whose index ``head_index`` already holds, and the entry is written again by the next
+  enqueue before it is read. Otherwise the entry is free. The change therefore reaches the posted head fields only
+  while the head is not valid, and ``request_gen`` reads them only when it sends the head.
