@@ -89,10 +89,10 @@ export SETUP_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Timing is repaired after the tree, with propagated clocks. The incremental
-# repair at global route is skipped to keep routing short while setup misses
-# stay open.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global-route parasitics read about 0.9 ns worse at slow than the placement
+# estimate, with slews of 2 ns on detoured nets, so slew, setup and hold are
+# repaired again on them (about three minutes).
+export SKIP_INCREMENTAL_REPAIR = 0
 # Detailed routing keeps to the layers that fastroute.tcl sets (Metal2 to
 # Metal5), so that TopMetal1 carries only the grid and TopMetal2 nothing. The
 # router takes them from set_routing_layers, and no longer as arguments.

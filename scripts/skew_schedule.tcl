@@ -28,7 +28,7 @@ read_db $::env(SKEW_DB)
 lassign [hold_cell_share [ord::get_db_block]] hold_count hold_area cell_area
 
 # ONE SESSION PER CORNER
-set corners {slow fast}
+set corners {slow typ fast}
 foreach corner $corners {
   set ::env(SKEW_CORNER) $corner
   set ::env(SKEW_RESULT) $work/$corner.txt
