@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-issoire_iocb is handed to the chip as one hardened flat block, about 2.1 x 1.3 mm, with the link layer abutting its
+issoire_iocb is handed to the chip as one hardened flat block, 2040.48 x 1285.20 um, with the link layer abutting its
 west edge and the coherent fabric on its east edge. Its ports, packets and registers are specified in
 doc/interface.rst and its implementation in doc/spec.rst. These notes give what the chip must provide and what it
 gets.

@@ -434,8 +434,9 @@ netlist gives at RTL freeze.
 Floorplan
 ---------
 
-The core is planned at 2099.04 x 1311.66 um (347 rows), and the die adds 10.08 um on every side. The derivation is
-under Sizes and margins. The outline is fixed at RTL freeze from the measured cell area, by the same arithmetic.
+The core was planned at 2099.04 x 1311.66 um (347 rows) from the estimated cell area. At RTL freeze it is fixed at
+2020.32 x 1262.52 um from the measured area, in a die of 2040.48 x 1285.20 um. The derivation of both is under Sizes
+and margins.
 
 ::
 
@@ -462,23 +463,23 @@ under Sizes and margins. The outline is fixed at RTL freeze from the measured ce
      - orientation
      - pins face
    * - posted row
-     - 116.7 to 1982.3
+     - 77.3 to 1943.0
      - 0 to 137.0
      - MX
      - north
    * - non-posted row
-     - 116.7 to 1982.3
+     - 77.3 to 1943.0
      - 257.0 to 393.9
      - R0
      - south
    * - response row
-     - 0 to 1865.6
-     - 1174.7 to 1311.7
+     - 0 to 1865.7
+     - 1125.6 to 1262.5
      - R0
      - south
    * - tag table
-     - 1081.1 to 1865.6
-     - 990.3 to 1054.7
+     - 1081.0 to 1865.4
+     - 941.2 to 1005.6
      - MX
      - north
 
@@ -489,7 +490,7 @@ under Sizes and margins. The outline is fixed at RTL freeze from the measured ce
   generator leaves from the east end, so both ends stay open. The response buffer faces the tag table, and the
   collector sits between them.
 - Each row is lo, hi, ext from west to east with 20 um between macros. The inbound rows are centred, and the response
-  row starts at the west edge, which leaves a north-east gap of 233 um for the AHB pins and registers.
+  row starts at the west edge, which leaves a north-east gap of 155 um for the AHB pins and registers.
 - A hard blockage keeps cells 40 um clear of every macro edge.
 - Read data registers and macro input registers are placed in the channel at the macro pins.
 
@@ -644,6 +645,42 @@ The outline then follows.
 
 These are planned values. At RTL freeze the measured cell count and area from synthesis replace the estimate, and the
 outline is recomputed the same way and fixed.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d2d3045 with ``POSTED_DEPTH`` 24. Later RTL changes need a reason from a report, a
+review or a failing test. The flow's synthesis of that RTL (``make synth``, scan flops and clock gates mapped,
+``1_2_yosys.v``) gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - logic cells, without buffers and ties
+     - 20,150
+   * - all standard cells
+     - 21,871 (1,719 buffers, 2 ties)
+   * - scan flops
+     - 6,274
+   * - clock gates
+     - 151
+   * - standard-cell area
+     - 542,305 um2
+   * - macro area
+     - 800,651 um2
+
+The design is about 10,850 logic cells under the 31,000 estimate at the largest depth. No logic was added or removed
+to move the count. The outline follows by the same steps as above.
+
+- Design area is 542,305 + 800,651 = 1,342,956 um2.
+- At 53% the core is 2,533,879 um2, which at 1.6 to 1 gives 2013.1 x 1258.7 um (333 rows).
+- We keep the core of the floorplan, 2020.32 x 1262.52 um (334 rows of 3.78 um, 4209 sites of 0.48 um), on which the
+  macro rows, the grid pitch and the pin plan were built. It is one row and 15 sites larger than the 53% outline and
+  starts at 52.7%.
+- The die adds 10.08 um at the west and east and 11.34 um at the south and north, which keeps the rows on the site
+  grid: the die is 2040.48 x 1285.20 um and the core runs from (10.08, 11.34) to (2030.40, 1273.86) um.
 
 Posted queue depth
 ~~~~~~~~~~~~~~~~~~

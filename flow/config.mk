@@ -46,6 +46,7 @@ export REMOVE_ABC_BUFFERS = 1
 # The stock reports run report_checks from every input, and test_mode selects
 # the clock ahead of the ports' reference pins, where that search never ends.
 export SKIP_REPORT_METRICS = 1
+export LAYER_PARASITICS_FILE = $(IOCB_ROOT)/flow/set_rc.tcl
 
 # FLOORPLAN
 # Core area = (macro area + cell area) / 0.53 and width = sqrt(1.6 x core
@@ -85,6 +86,8 @@ export IOCB_CLOCK_OFFSETS = $(IOCB_ROOT)/flow/clock_offsets.tcl
 export IOCB_SKEW_INTENT = $(IOCB_ROOT)/scripts/skew_intent.csv
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
+export IOCB_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export IOCB_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
@@ -97,6 +100,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Metal5), so that TopMetal1 carries only the grid and TopMetal2 nothing. The
 # router takes them from set_routing_layers, and no longer as arguments.
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 5 -verbose 1
+# Extracted parasitics after detailed routing still find a few slew, setup
+# and hold misses that global routing did not show. eco.tcl repairs them and
+# routes the design again.
+export POST_DETAIL_ROUTE_TCL = $(IOCB_ROOT)/flow/eco.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -143,3 +143,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# SCAN OUT BUFFERS
+# Stitching hands each scan_out port the output of a chain's last register.
+# Every port gets a buffer of its own, placed at the port, as the other
+# outputs have.
+set core [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+for {set index 0} {$index < 8} {incr index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set chain_net [$port getNet]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm X] connect $port_net
+  set box [$port getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
+# PORT NET NAMES
+# Stitching leaves some scan ports on nets named after other ports, and the
+# netlist writer names a port's connection after its net. Each scan port's
+# net takes the port's own name, so that the Verilog netlist agrees with the
+# layout.
+set index 0
+foreach net [$block getNets] {
+  if {[regexp {^scan_(in|out)\[\d+\]$} [$net getName]]} {
+    $net rename "scan_chain_net_$index"
+    incr index
+  }
+}
+foreach port [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[\d+\]$} [$port getName]]} {
+    [$port getNet] rename [$port getName]
+  }
+}

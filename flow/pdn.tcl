@@ -18,16 +18,14 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # The Metal5 stripes stand in a grid of their own, because inside the rail
 # grid they stopped the rails' via stacks up to TopMetal1 (PDN-0179). Each
-# pair is centred on a VDD and a VSS rail, so that a rail's via stack up to
-# TopMetal1 meets only a stripe of its own supply. Rows start R0 at the
-# bottom edge, which puts VDD rails an odd number of rows up. The offset is
-# the stripe's centre line (a stripe offset by half its width shorted a VSS
-# stripe to a VDD stack at the west edge).
+# stripe lies midway between two rails, clear of their via stacks: a stripe
+# on a rail put its own TopVia1 array on the stack's and broke TV1.a and
+# TV1.b, and one off by half its width shorted VSS to a VDD stack.
 define_pdn_grid -name core_metal5 -voltage_domains CORE
 set row_height 3.78
 set core_width 2.2
 add_pdn_stripe -grid core_metal5 -layer Metal5 -width $core_width -spacing [expr {$row_height - $core_width}] \
-  -pitch [expr {28 * $row_height}] -offset [expr {5 * $row_height}] -nets {VDD VSS} -starts_with POWER
+  -pitch [expr {28 * $row_height}] -offset [expr {5.5 * $row_height}] -nets {VDD VSS} -starts_with POWER
 add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
 
 # MACRO GRIDS
