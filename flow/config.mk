@@ -102,8 +102,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 5 -verbose 1
 # Extracted parasitics after detailed routing still find a few slew, setup
 # and hold misses that global routing did not show. eco.tcl repairs them and
-# routes the design again.
-export POST_DETAIL_ROUTE_TCL = $(IOCB_ROOT)/flow/eco.tcl
+# routes the design again, in a session of its own ahead of the filler cells:
+# sourced in the routing session, the second detailed_route left 7454 Metal2
+# minimum-area faults.
+export PRE_FILLCELL_TCL = $(IOCB_ROOT)/flow/eco.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

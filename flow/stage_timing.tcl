@@ -9,7 +9,13 @@ set built [expr {[string index $stage 0] >= 4}]
 if {$built} {
   set ::clock_tree_built 1
 }
-load_design $stage.odb $stage.sdc
+# A built stage takes the flow constraints afresh, since the saved ones name
+# reference pins of their own time.
+if {$built} {
+  load_design $stage.odb 1_synth.sdc
+} else {
+  load_design $stage.odb $stage.sdc
+}
 if {$built} {
   source $::env(IOCB_FLOW_SDC)
   set_propagated_clock [all_clocks]

@@ -34,3 +34,21 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 0 router markers; decks pending
      - 699,350
+   * - ``base_noinc``
+     - d2d3045
+     - GDS (6_final)
+     - +0.026 after the tree, -0.894 at global route, -2.630 flow extraction
+     - -6.10 flow extraction
+     - -0.293 flow extraction
+     - 0
+     - 0 router markers; decks not run
+     - 711,562
+   * - ``base_grt``
+     - d2d3045
+     - GDS (6_final), whole sign-off run ``build/signoff/full2``
+     - +0.050 at global route, -0.542 flow extraction, -0.966 signed off
+     - -4.48 signed off (31 endpoints)
+     - +0.028 signed off
+     - 0
+     - 0 router markers; 1246 TV1.a and 2 TV1.b (Metal5 stripes on rail via stacks)
+     - 716,871
