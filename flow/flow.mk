@@ -47,3 +47,10 @@ flow-%:
 power-sources:
 	IOCB_DB=$(FLOW_RESULTS)/3_place.odb IOCB_SOURCES=$(FLOW_WORK)/power_sources.toml \
 	  openroad -exit -no_splash $(IOCB_FLOW_ROOT)/flow/power_sources.tcl
+
+# Routed layout picture, runs/route.png
+PYTHON_EXE ?= /opt/eda/bin/python
+route-picture:
+	IMAGE_SOURCE=$(FLOW_RESULTS)/6_final.gds IMAGE_FILE=$(IOCB_FLOW_ROOT)/runs/route.png \
+	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_WIDTH=900 \
+	  IMAGE_SHOWN="Metal4 Metal5 TopMetal1 prBoundary" $(PYTHON_EXE) $(IOCB_FLOW_ROOT)/flow/layout_image.py

@@ -52,3 +52,21 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 0 router markers; 1246 TV1.a and 2 TV1.b (Metal5 stripes on rail via stacks)
      - 716,871
+   * - ``base_full3``
+     - d2d3045
+     - GDS, whole sign-off run ``build/signoff/full3``
+     - +0.047 at global route, -0.170 flow extraction, -0.565 signed off
+     - -1.43 signed off (6 endpoints)
+     - +0.080 signed off
+     - 0
+     - 7454 / 1659 / 673 minimum-area faults on Metal2 / 3 / 4 after the second routing
+     - 726,388
+   * - ``base_full4``
+     - d2d3045
+     - GDS, whole sign-off run ``build/signoff/full4``, recorded in runs/signoff.csv
+     - +0.047 at global route, -0.065 flow extraction, -0.450 signed off
+     - -1.28 signed off (6 endpoints)
+     - +0.08 signed off
+     - 0
+     - 7450 / 1669 / 666 minimum-area faults on Metal2 / 3 / 4, 8 Metal2 spacing
+     - 726,431

@@ -66,3 +66,19 @@ What the sign-off run found
 Passed in this run: placement, antenna, grid, IR drop (0.15%), power (54.3 mW on the workload), crossings,
 structure, equivalence, the RTL comparison, LVS, gate-level simulation, corners, parasitics, constraints and hold in
 every mode and corner.
+
+Repair in the filler stage (base_full4)
+---------------------------------------
+
+Run ``base_full4`` routed again from the same ``5_1_grt.odb`` with ``flow/eco.tcl`` moved to ``PRE_FILLCELL_TCL``,
+so that the repair and the second routing run in a session of their own, as a clean ``make`` now does. The repair
+started from the same -0.381 ns and -0.311 ns and ended at -0.065 ns setup and +0.076 ns hold in the flow. The whole
+sign-off run ``build/signoff/full4`` read -0.450 ns at slow on six syndrome endpoints (TNS -1.28 ns), with hold met
+everywhere.
+
+The minimum-area faults did not go away: 7450 on Metal2, 1669 on Metal3 and 666 on Metal4, and 8 Metal2 spacing
+faults. A repaired copy of ``base_full3`` routed the same way (``eco2``) gave 7454, 1663 and 665, so the second
+routing itself makes them, in either session. In the database, a faulty net such as ``_00056_`` ends its wire with
+patch rectangles after the via landing at (594.24, 875.28) um, where the first routing had laid plain paths; the
+faults sit on those landings. The cause in the router is not yet found. The electrical, clock-slew and port-skew
+misses are the same as in ``base_full3``.

@@ -7,60 +7,76 @@ writes, reads and probes, collects probe responses with dirty data, and returns 
 to the link. Registers are on an AHB-Lite port on the north edge. The block is one flat level with ten SRAM macros
 (three 256x80 two-port buffers and a 64x64 tag table), full scan in eight chains and clock gating.
 
-**It is not signed off.** The first pass went to a routed GDS (commit e54719d, run base_full1) and the whole
-`signoff run` on it fails; every miss stands in signoff/pending. What is closed and open is listed below.
+**It is not signed off.** The latest pass went to a routed GDS (flow at commit 32c6246, RTL frozen at d2d3045, run
+base_full4) and the whole `signoff run` on it fails on setup at
+slow (-0.450 ns on six syndrome registers), on minimum-area faults that the routed-design repair leaves, on SRAM
+pin slew and capacitance, and on clock-pin slew and one port register's skew. Every miss stands in signoff/pending
+with its figure. What is closed and open is listed below.
 
 ![routed layout](runs/route.png)
 
 ## Targets and results
 
-Figures name the commit of the design and the run that gave them. Runs are recorded in runs/.
+Figures name the commit of the design and the run that gave them. Runs are recorded in runs/ (runs/README.rst), and
+the whole sign-off run's figures in runs/signoff.csv.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| posted-write interval | at most 9.0 lclk cycles | 9.0 | e54719d, signoff bench (`build/signoff/rtlfix`) |
-| posted-write latency | at most 15 fclk cycles | 8.78 | e54719d, signoff bench |
-| inbound beats per lclk cycle | at least 1.0 | 1.0 | e54719d, signoff bench |
-| outbound beats per lclk cycle | at least 1.0 | 1.0 | e54719d, signoff bench |
-| collector stalls, back to back on one tag | 0 | 0 | e54719d, signoff bench |
-| standard cells | about 31,000 (estimate) | 16,794 logic cells at first synthesis; 22,491 after the flow's synthesis with scan flops and clock gates | b990d0f first synthesis; e54719d `make synth` |
-| fclk setup, slow corner, placed | WNS within -0.35 ns at placement, 0 at sign-off | -0.62 ns after setup repair (29 endpoints, all on the AHB read path) | e54719d, runs/rtl_pipelining.rst |
-| lclk setup, slow corner, placed | WNS within -0.5 ns at placement, 0 at sign-off | +0.82 ns after setup repair | e54719d, runs/rtl_pipelining.rst |
-| utilization at the floorplan | 53% | 53% (core 2020.3 x 1262.5 um) | 2b36c83, `make place` |
-| insertion delay | fclk 3.0 ns, lclk 2.7 ns | fclk 2.42 ns, lclk 2.52 ns after the tree | d259645 on the first RTL, runs/cts_macro_taps.rst |
-| skew within a domain | 0.6 ns | fclk 0.48 ns, lclk 0.48 ns after the tree | d259645 on the first RTL, runs/cts_macro_taps.rst |
-| scheduled macro offsets | within 150 ps after routing | within 128 ps after the tree; not yet measured after routing | d259645 on the first RTL |
-| hold buffers | under 8% of cell area | 1.70% after the tree | d259645 on the first RTL |
-| fclk setup after the tree, AHB read with a wait state | 0 | +0.001 ns after repair, 650 hold buffers | d2d3045, clock-tree stage only |
-| setup, both modes, signed off | 0 | -6.50 ns slow, -0.63 ns typical, met at fast | e54719d, base_full1, `build/signoff/full1` |
-| hold, both modes, signed off | 0 | -0.074 ns slow, -0.023 ns fast (tag table data inputs) | e54719d, base_full1 |
-| router markers, antenna | 0 | 0, 0 | e54719d, base_full1 |
-| LVS | clean | one VDD to VSS short | e54719d, base_full1 |
-| IR drop, DRC | 3% per rail, clean | not judged: unpowered offset buffers stop the IR check, DRC unfinished | e54719d, base_full1 |
+| posted-write interval | at most 9.0 lclk cycles | 9.0 | d2d3045, signoff bench in `build/signoff/full4` |
+| posted-write latency | at most 15 fclk cycles | 8.78 | d2d3045, signoff bench |
+| inbound beats per lclk cycle | at least 1.0 | 1.0 | d2d3045, signoff bench |
+| outbound beats per lclk cycle | at least 1.0 | 1.0 | d2d3045, signoff bench |
+| collector stalls, back to back on one tag | 0 | 0 | d2d3045, signoff bench |
+| standard cells at RTL freeze | about 31,000 (estimate) | 20,150 logic cells (21,871 with buffers and ties) at `POSTED_DEPTH` 24 | d2d3045, `make synth` |
+| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | 24ad6f4, `build/signoff/full4` |
+| mutants | signoff's bars | 29 of 30 (all), 19 of 20 (control) | 24ad6f4, `build/signoff/full4` |
+| fclk setup, slow, placed | within -0.35 ns | +0.030 ns (ideal clocks, after placement repair) | 6d218a7, runs/base_full3.rst |
+| lclk setup, slow, placed | within -0.5 ns | +2.845 ns | 6d218a7, runs/base_full3.rst |
+| utilization at the floorplan | 53% | 52.7% at synthesis, 55.7% placed (core 2020.32 x 1262.52 um) | d2d3045, base_full4 |
+| setup, signed off | 0 | -0.450 ns at slow (6 endpoints, TNS -1.28 ns); met at typical and fast and in shift | base_full4, `build/signoff/full4` |
+| hold, signed off | 0 | met in both modes at every corner (worst +0.08 ns at fast) | base_full4 |
+| insertion delay | fclk 3.0 ns, lclk 2.7 ns | register mean 2.0 ns at slow in sign-off; 1.64 / 1.43 ns by the own script | base_full4, doc/skew_schedule.rst |
+| skew within a domain | 0.6 ns | fclk 0.418 ns, lclk 0.296 ns at slow | base_full4, doc/skew_schedule.rst |
+| scheduled macro offsets | within 150 ps of -0.6 ns | -0.47 to -0.51 ns at slow, all 19 within 130 ps | base_full4, doc/skew_schedule.rst |
+| hold buffers | under 8% of cell area | 3.02% (1345 cells) | base_full4, `make hold-share` |
+| IR drop | 3% per rail | 0.15% | base_full4 |
+| routing, DRC | clean | minimum-area faults from the routed-design repair (see open items) | base_full4 |
+| LVS, antenna | clean | clean | base_full4 |
+| scan shift | every chain flushes | 8 chains, 6274 flops, pass | base_full4, `make scan-shift-sim` |
 
 ## What is closed
 
-- Specification (doc/spec.rst), interface (doc/interface.rst), plan review table (doc/design_review.rst),
-  integration notes (doc/integration.rst), test plan (doc/verification.rst).
-- Two Murphi models, `make model`: the message model (2.19 M states) and the pipeline model (4.64 M states) pass, and
-  each of eight broken variants fails on its property (doc/models.rst).
-- RTL at full size with `POSTED_DEPTH` 24, the nearest to the 31,000-cell estimate. The design stays about 14,000
-  logic cells under the estimate at that depth. Nothing was added or removed to move the count.
-- Testbench of twelve runs, all passing; coverage 99.8% of lines and 98.0% of branches; mutants 26 of 30 and
-  17 of 20 in control logic (`build/signoff/mut2`, commit e54719d).
-- Flow through placement with the designed floorplan, pins by edge, macro grids on every SRAM supply band, eight scan
-  chains within their domains, and clock trees with the macro clock pins hung early.
-- The early sign-off run passes lock, sdc, constrained and exceptions in both modes on the placed database.
+- Specification, interface, plan review table, integration notes and test plan in doc/. RTL freeze is declared in
+  doc/spec.rst: commit d2d3045, 20,150 logic cells at `POSTED_DEPTH` 24, core 2020.32 x 1262.52 um (52.7% at the
+  measured area, one row and 15 sites over the 53% outline) in a die of 2040.48 x 1285.20 um. The design stays about
+  10,850 logic cells under the 31,000 estimate at the largest depth; nothing was added or removed to move the count.
+- Two Murphi models (`make model`) and a testbench of twelve runs, all passing, with coverage and mutants in CI.
+- Flow to GDS with the designed floorplan, macro grids on every SRAM supply band, eight scan chains within their
+  domains, clock trees with the macro clock pins hung 0.6 ns early, repair at placement, after the tree, at global
+  route and on the routed design.
+- In the whole run: lock, design, bench, coverage, mutants, gate-level simulation, equivalence, the RTL comparison,
+  structure, crossings, placement, macros, grid, IR drop, antenna, LVS, power, corners, parasitics, constraints and
+  exceptions pass, as does hold everywhere.
+- Own checks on the routed design pass: scan shift, four-state reset simulation, skew schedule, hold-buffer share.
+  The utilization and current-density script fails, since it cannot yet place 9480 current segments inside the SRAM
+  supply pins and 23 via segments; what it can judge is within the limits.
 
 ## What is open
 
-- The routed design is of e54719d, before AHB reads took a wait state, so sign-off's rtl check sees the 33 read data
-  registers differ. The next pass rebuilds from d2d3045.
-- The flow runs no `repair_design` after the clock tree, which leaves 290 slew and 89 capacitance misses at slow and
-  most of the -6.5 ns. `flow/clock_offsets.tcl` leaves its 67 buffers off the supplies, which fails grid and IR.
-- Two lclk macro clock pins miss their offset by 234 and 227 ps after the tree (limit 150 ps).
-- One VDD to VSS short, unlisted crossings, structure items, and the own checks on the routed netlist (scan shift,
-  four-state, current density) are still to be run or fixed. signoff/pending has each with its figure.
+Each item is in signoff/pending with its figure.
+
+- Setup at slow, -0.450 ns on the request generator's syndrome registers. The SEC-DED tree sits in the channel
+  between the posted and non-posted rows, and the `s3_syndrome` registers above the non-posted row, so the net must
+  leave the channel at its east end. The fix is a late clock offset for those registers in the skew schedule, or
+  keeping them in the channel; neither has been run.
+- The routed-design repair (flow/eco.tcl) routes the design a second time, because the router misreads saved wires
+  (DRT-1010). That second routing leaves thousands of Metal2 to Metal4 minimum-area faults, which the first routing
+  did not have; the cause is not yet found.
+- Eight SRAM inputs over their slew limit and four SRAM outputs over 64 fF, on nets along the macro rows.
+- Eight clock pins over 150 ps of slew at typical, and one link port register 0.52 ns after the lclk mean (0.5 ns).
+- The current-density script does not read the SRAM supply pins (signoff/pending, utilization_em).
+- The own skew script reports insertion about 0.4 ns below sign-off's clock arrival, since it starts at the clock
+  port without the driving cell; its offsets and skew are relative and agree.
 
 ## Tools
 
