@@ -88,7 +88,7 @@ SG13G2 kit ($PDK_ROOT) and, for `make model` only, rumur and a C compiler.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
+| `.ci/run` | the test command (9 min on a clean clone of 1c0851a): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models and their broken variants |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, results in build/flow |
