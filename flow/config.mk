@@ -62,7 +62,13 @@ export MAKE_TRACKS = $(IOCB_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(IOCB_ROOT)/flow/fastroute.tcl
 export IO_CONSTRAINTS = $(IOCB_ROOT)/flow/io.tcl
 export MACRO_PLACEMENT_TCL = $(IOCB_ROOT)/flow/floorplan.tcl
+export IOCB_FLOW_DIR = $(IOCB_ROOT)/flow
 export MACRO_PLACE_HALO = 40 40
+# Pinless macro edges keep a narrow halo, so that the slots between the south
+# band's columns stay open to cells.
+export IOCB_EDGE_HALO ?= 10
+export IOCB_SOUTH_CHANNEL ?= 160
+export IOCB_NONPOSTED_ORIENT ?= R0
 # floorplan.tcl places every macro, so the macro placer only finds them fixed.
 export RTLMP_ARGS = -halo_width 40 -halo_height 40 -target_util 0.95
 export PDN_TCL = $(IOCB_ROOT)/flow/pdn.tcl
@@ -76,14 +82,22 @@ export POST_RESIZE_TCL = $(IOCB_ROOT)/flow/place_opt.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 300
+# Leaves of at most 8 sinks within 100 um, so that few registers are left
+# without a cluster and hang on an upper net. Gated branches are balanced in
+# levels with the free ones, and the tree's buffers and wires go round the
+# macros rather than over them. CTS_ARGS replaces the stock flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+  -distance_between_buffers 200 -balance_levels -obstruction_aware
 export PRE_CTS_TCL = $(IOCB_ROOT)/flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IOCB_ROOT)/flow/post_cts.tcl
 export IOCB_CLOCK_OFFSETS = $(IOCB_ROOT)/flow/clock_offsets.tcl
 export IOCB_SKEW_INTENT = $(IOCB_ROOT)/scripts/skew_intent.csv
+# Routed wires load SRAM outputs and long nets more than the estimates, so
+# repair keeps a fifth of each capacitance and transition limit in hand.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 export IOCB_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

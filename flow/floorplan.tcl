@@ -6,13 +6,17 @@ set core_ux [ord::dbu_to_microns [$core xMax]]
 set core_uy [ord::dbu_to_microns [$core yMax]]
 
 # MACRO ROWS
-# Each buffer is a row of three macros, west to east lo, hi, ext. The inbound
-# rows face each other across one channel along the south edge, posted at
-# the edge. The response row lies along the north edge from the west corner,
-# which leaves the north-east gap for the AHB pins, and the tag table faces
-# it from below at its east end.
+# The inbound buffers share the south band. The posted row stands on the
+# core's south edge and the non-posted row above it, their pins facing each
+# other across one channel, where the link ingress writes both from the west
+# and the request generator's decode reads both. Both rows stand in the
+# columns of south_band.tcl, whose slots join the channel to the core. The response row lies along the north edge from the west
+# corner, which leaves the north-east gap for the AHB pins, and the tag table
+# faces it from below at its east end.
+source $::env(IOCB_FLOW_DIR)/south_band.tcl
 set macro_gap 20.0
-set channel 120.0
+set channel $::env(IOCB_SOUTH_CHANNEL)
+set channel_north 120.0
 
 proc buffer_macros {buffer} {
   set found {}
@@ -30,11 +34,16 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
+proc place_macro_at {name x y orientation} {
+  set inst [[ord::get_db_block] findInst $name]
+  place_macro -macro_name $name -location [list [snap $x 0.48] [snap $y 0.005]] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
 proc place_row {names x y orientation gap} {
   foreach name $names {
+    place_macro_at $name $x $y $orientation
     set inst [[ord::get_db_block] findInst $name]
-    place_macro -macro_name $name -location [list [snap $x 0.48] [snap $y 0.005]] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
     set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $gap}]
   }
 }
@@ -58,21 +67,26 @@ set macro_height [ord::dbu_to_microns [[[$block findInst [lindex $posted 0]] get
 set tag_height [ord::dbu_to_microns [[[$block findInst $tag_table] getMaster] getHeight]]
 set tag_width [ord::dbu_to_microns [[[$block findInst $tag_table] getMaster] getWidth]]
 
-set south_x [expr {$core_lx + ($core_ux - $core_lx - [row_width $posted $macro_gap]) / 2}]
-place_row $posted $south_x $core_ly MX $macro_gap
-place_row $nonposted $south_x [expr {$core_ly + $macro_height + $channel}] R0 $macro_gap
+set nonposted_y [expr {$core_ly + $macro_height + $channel}]
+foreach column [south_band_columns] posted_name $posted nonposted_name $nonposted {
+  lassign $column x
+  place_macro_at $posted_name $x $core_ly MX
+  place_macro_at $nonposted_name $x $nonposted_y $::env(IOCB_NONPOSTED_ORIENT)
+}
 
 set north_y [expr {$core_uy - $macro_height}]
 place_row $response $core_lx $north_y R0 $macro_gap
 set tag_x [expr {$core_lx + [row_width $response $macro_gap] - $tag_width}]
-place_row [list $tag_table] $tag_x [expr {$north_y - $channel - $tag_height}] MX $macro_gap
+place_row [list $tag_table] $tag_x [expr {$north_y - $channel_north - $tag_height}] MX $macro_gap
 
 # HALOS
-# Hard blockages keep cells 40 um clear of every macro edge. Each halo is a
-# ring of four strips, so that no blockage lies over a macro.
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set halo_x [ord::microns_to_dbu $halo_x]
-set halo_y [ord::microns_to_dbu $halo_y]
+# Hard blockages keep cells 40 um clear of a macro's pin edge, for its pin
+# buffers and the channel's wiring, and 10 um clear of its other edges, which
+# have no pins. Each halo is a ring of four strips, so that no blockage lies
+# over a macro.
+lassign $::env(MACRO_PLACE_HALO) pin_halo
+set pin_halo [ord::microns_to_dbu $pin_halo]
+set edge_halo [ord::microns_to_dbu $::env(IOCB_EDGE_HALO)]
 proc blockage {block x1 y1 x2 y2} {
   set core [$block getCoreArea]
   odb::dbBlockage_create $block [expr {max($x1, [$core xMin])}] [expr {max($y1, [$core yMin])}] \
@@ -85,8 +99,32 @@ foreach inst [$block getInsts] {
   set y1 [$box yMin]
   set x2 [$box xMax]
   set y2 [$box yMax]
-  blockage $block [expr {$x1 - $halo_x}] [expr {$y1 - $halo_y}] [expr {$x2 + $halo_x}] $y1
-  blockage $block [expr {$x1 - $halo_x}] $y2 [expr {$x2 + $halo_x}] [expr {$y2 + $halo_y}]
-  blockage $block [expr {$x1 - $halo_x}] $y1 $x1 $y2
-  blockage $block $x2 $y1 [expr {$x2 + $halo_x}] $y2
+  # Every SRAM of the kit has its pins on the bottom edge of its master.
+  if {[$inst getOrient] in {MX R180}} {
+    set south $edge_halo
+    set north $pin_halo
+  } else {
+    set south $pin_halo
+    set north $edge_halo
+  }
+  blockage $block [expr {$x1 - $edge_halo}] [expr {$y1 - $south}] [expr {$x2 + $edge_halo}] $y1
+  blockage $block [expr {$x1 - $edge_halo}] $y2 [expr {$x2 + $edge_halo}] [expr {$y2 + $north}]
+  blockage $block [expr {$x1 - $edge_halo}] $y1 $x1 $y2
+  blockage $block $x2 $y1 [expr {$x2 + $edge_halo}] $y2
+}
+
+# SLOTS
+# The slots beside the south band's macros carry the channel's wires to the
+# core. Soft blockages keep the placer's logic out of them, while repair
+# buffers may still stand there.
+set columns [south_band_columns]
+set band_top [expr {$nonposted_y + $macro_height}]
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  lassign $left x width
+  set x1 [expr {[ord::microns_to_dbu [expr {$x + $width}]] + $edge_halo}]
+  set x2 [expr {[ord::microns_to_dbu [lindex $right 0]] - $edge_halo}]
+  foreach {y1 y2} [list $core_ly [expr {$core_ly + $macro_height}] $nonposted_y $band_top] {
+    set blockage [odb::dbBlockage_create $block $x1 [ord::microns_to_dbu $y1] $x2 [ord::microns_to_dbu $y2]]
+    $blockage setSoft
+  }
 }

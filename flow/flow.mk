@@ -2,6 +2,7 @@ IOCB_FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
 FLOW_WORK = $(IOCB_FLOW_ROOT)/build/flow
 FLOW_CONFIG = $(IOCB_FLOW_ROOT)/flow/config.mk
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/issoire_iocb/$(FLOW_VARIANT)
@@ -9,7 +10,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/issoire_iocb/$(FLOW_VARIANT)
 # A variant built from other sources than rtl/ names them in FLOW_RTL.
 FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
   $(if $(FLOW_RTL),VERILOG_FILES="$(FLOW_RTL)")
 
 .PHONY: synth floorplan place cts route final flow-check flow-clean

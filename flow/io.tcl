@@ -49,10 +49,19 @@ set_io_pin_constraint -region [edge_span right [expr {$middle + 25}] [expr {$die
 set_io_pin_constraint -region [edge_span top [expr {$die_width - 140}] [expr {$die_width - 15}]] \
   -pin_names [port_names {ahb_*}]
 
-# SOUTH GAPS, TEST
-# Chains 0 to 3 hold the lclk registers and enter at the west gap, chains 4
-# to 7 the fclk registers at the east gap.
-set_io_pin_constraint -region [edge_span bottom 15.0 80.0] \
+# SOUTH SLOTS, TEST
+# Chains 0 to 3 hold the lclk registers and enter through the west slot of
+# the south band, chains 4 to 7 the fclk registers through the east slot.
+source $::env(IOCB_FLOW_DIR)/south_band.tcl
+set slots {}
+set columns [south_band_columns]
+for {set index 0} {$index < 2} {incr index} {
+  lassign [lindex $columns $index] x width
+  set slot_low [expr {$x + $width + 12.0}]
+  set slot_high [expr {[lindex $columns $index+1 0] - 12.0}]
+  lappend slots [edge_span bottom $slot_low $slot_high]
+}
+set_io_pin_constraint -region [lindex $slots 0] \
   -pin_names [port_names {test_mode scan_clk scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_io_pin_constraint -region [edge_span bottom [expr {$die_width - 80}] [expr {$die_width - 15}]] \
+set_io_pin_constraint -region [lindex $slots 1] \
   -pin_names [port_names {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

@@ -23,7 +23,11 @@ set settings {}
 set config [open $config_file]
 while {[gets $config line] >= 0} {
   if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> key value]} {
-    dict set settings $key [string trim $value]
+    set value [string trim $value]
+    while {[string index $value end] eq "\\" && [gets $config more] >= 0} {
+      set value "[string trim [string range $value 0 end-1]] [string trim $more]"
+    }
+    dict set settings $key $value
   }
 }
 close $config
@@ -31,8 +35,8 @@ close $config
 set layers [list [dict get $settings MIN_ROUTING_LAYER] [dict get $settings MAX_ROUTING_LAYER]]
 verdict routing_layers [expr {[lindex $layers 1] eq "Metal5" && [lindex $layers 0] in {Metal1 Metal2}}] \
   "signals from [lindex $layers 0] to [lindex $layers 1]"
-verdict cts_cluster [expr {[dict get $settings CTS_CLUSTER_SIZE] <= 8}] \
-  "CTS_CLUSTER_SIZE [dict get $settings CTS_CLUSTER_SIZE]"
+set cluster [expr {[regexp -- {-sink_clustering_size\s+(\d+)} [dict get $settings CTS_ARGS] - size] ? $size : 0}]
+verdict cts_cluster [expr {$cluster >= 1 && $cluster <= 8}] "sink clusters of $cluster"
 verdict halo_setting [expr {[dict get $settings MACRO_PLACE_HALO] eq "40 40"}] \
   "MACRO_PLACE_HALO [dict get $settings MACRO_PLACE_HALO]"
 
@@ -55,8 +59,8 @@ verdict utilization [expr {abs($utilization - 53.0) <= 5.0}] \
 
 # MACRO ROWS
 # Rows by query: posted along the south edge pins up, non-posted above it
-# pins down across a 120 um channel, response along the north edge pins
-# down, tag table below it pins up at its east end.
+# pins down across the channel, response along the north edge pins down, tag
+# table 120 um below it pins up at its east end.
 proc find_macro {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -100,12 +104,12 @@ proc check_row {name buffer orient edge_y side} {
   verdict row_$name $ok [join $detail ", "]
 }
 
-set channel 120.0
+set channel [dict get $settings IOCB_SOUTH_CHANNEL]
 set macro_height [um [[[lindex [find_macro "*u_posted_buf*u_ram_lo"] 0] getMaster] getHeight]]
 set core_ly [um [$core yMin]]
 set core_uy [um [$core yMax]]
 check_row posted u_posted_buf MX $core_ly bottom
-check_row nonposted u_nonposted_buf R0 [expr {$core_ly + $macro_height + $channel}] bottom
+check_row nonposted u_nonposted_buf [dict get $settings IOCB_NONPOSTED_ORIENT] [expr {$core_ly + $macro_height + $channel}] bottom
 check_row response u_response_buf R0 $core_uy top
 
 set tag [lindex [find_macro *] [lsearch -exact [lmap inst [find_macro *] {[$inst getMaster] getName}] RM_IHPSG13_1P_64x64_c2_bm_bist]]
@@ -115,29 +119,35 @@ if {$tag eq "" || $response_ext eq ""} {
 } else {
   set box [$tag getBBox]
   set gap [expr {[um [[$response_ext getBBox] yMin]] - [um [$box yMax]]}]
-  verdict row_tag [expr {[$tag getOrient] eq "MX" && abs($gap - $channel) <= 1.0 && [$box xMax] <= [[$response_ext getBBox] xMax]}] \
+  verdict row_tag [expr {[$tag getOrient] eq "MX" && abs($gap - 120.0) <= 1.0 && [$box xMax] <= [[$response_ext getBBox] xMax]}] \
     [format "%s %s, %.1f um below the response row" [$tag getName] [$tag getOrient] $gap]
 }
 
 # HALOS
-# Every macro keeps 40 um free of cells on each side, inside the core, and a
-# placement blockage covers each of those strips.
-lassign [dict get $settings MACRO_PLACE_HALO] halo
-set halo [ord::microns_to_dbu $halo]
+# Every macro keeps 40 um free of cells beside its pin edge and the narrow
+# halo beside its other edges, inside the core, and a placement blockage
+# covers each of those strips.
+lassign [dict get $settings MACRO_PLACE_HALO] pin_halo
+set pin_halo [ord::microns_to_dbu $pin_halo]
+set edge_halo [ord::microns_to_dbu [dict get $settings IOCB_EDGE_HALO]]
 set intruders 0
 set uncovered 0
 foreach macro $macros {
   set box [$macro getBBox]
-  set x1 [expr {max([$core xMin], [$box xMin] - $halo)}]
-  set y1 [expr {max([$core yMin], [$box yMin] - $halo)}]
-  set x2 [expr {min([$core xMax], [$box xMax] + $halo)}]
-  set y2 [expr {min([$core yMax], [$box yMax] + $halo)}]
+  set pins_north [expr {[$macro getOrient] in {MX R180}}]
+  set south [expr {$pins_north ? $edge_halo : $pin_halo}]
+  set north [expr {$pins_north ? $pin_halo : $edge_halo}]
+  set x1 [expr {max([$core xMin], [$box xMin] - $edge_halo)}]
+  set y1 [expr {max([$core yMin], [$box yMin] - $south)}]
+  set x2 [expr {min([$core xMax], [$box xMax] + $edge_halo)}]
+  set y2 [expr {min([$core yMax], [$box yMax] + $north)}]
   foreach strip [list [list $x1 $y1 $x2 [$box yMin]] [list $x1 [$box yMax] $x2 $y2] \
                       [list $x1 [$box yMin] [$box xMin] [$box yMax]] [list [$box xMax] [$box yMin] $x2 [$box yMax]]] {
     lassign $strip sx1 sy1 sx2 sy2
     if {$sx2 <= $sx1 || $sy2 <= $sy1} continue
     set covered 0
     foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} continue
       set b [$blockage getBBox]
       if {[$b xMin] <= $sx1 && [$b yMin] <= $sy1 && [$b xMax] >= $sx2 && [$b yMax] >= $sy2} {
         set covered 1
@@ -157,6 +167,60 @@ foreach macro $macros {
 }
 verdict halos [expr {$uncovered == 0 && $intruders == 0}] \
   "[llength $macros] macros, $uncovered halo strips without a blockage, $intruders cells inside a halo"
+
+# SLOTS
+# The two inbound rows stand in the same columns, and each slot between two
+# columns is at least 60 um wide and kept free of logic by soft blockages.
+set columns {}
+foreach part {u_ram_lo u_ram_hi u_ram_ext} {
+  set posted [lindex [find_macro "*u_posted_buf*$part"] 0]
+  set nonposted [lindex [find_macro "*u_nonposted_buf*$part"] 0]
+  if {$posted eq "" || $nonposted eq ""} {
+    set columns {}
+    break
+  }
+  lappend columns [list [$posted getBBox] [$nonposted getBBox]]
+}
+if {[llength $columns] != 3} {
+  verdict slots 0 "inbound macros not found"
+} else {
+  set ok 1
+  set detail {}
+  foreach column $columns {
+    lassign $column posted nonposted
+    if {[$posted xMin] != [$nonposted xMin]} {
+      set ok 0
+    }
+  }
+  foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    set x1 [[lindex $left 0] xMax]
+    set x2 [[lindex $right 0] xMin]
+    set width [um [expr {$x2 - $x1}]]
+    set soft 0
+    foreach blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      if {[$blockage isSoft] && [$b xMin] >= $x1 && [$b xMax] <= $x2} {
+        incr soft
+      }
+    }
+    set logic 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"} continue
+      if {[regexp {_(buf|inv)_|_tie(hi|lo)$} [$master getName]]} continue
+      set c [$inst getBBox]
+      if {[$c xMax] > $x1 && [$c xMin] < $x2 && [$c yMin] < [[lindex $left 1] yMax] && [$c yMax] > [[lindex $left 0] yMin]
+          && ([$c yMin] >= [[lindex $left 1] yMin] || [$c yMax] <= [[lindex $left 0] yMax])} {
+        incr logic
+      }
+    }
+    if {$width < 60.0 || $soft < 2 || $logic > 0} {
+      set ok 0
+    }
+    lappend detail [format "%.1f um wide, %d soft blockages, %d logic cells beside the macros" $width $soft $logic]
+  }
+  verdict slots $ok [join $detail "; "]
+}
 
 # PINS
 # Each port on its planned edge, and on the planned half of it.
