@@ -68,8 +68,13 @@ reason = "a hub reset also resets the lclk domain: it is asserted asynchronously
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_*_fifo.read_gray", "u_*_fifo.write_gray", "u_*_fifo.read_bin[*]", "u_*_fifo.write_bin[*]", "u_*_ptr.source_gray", "u_*_ptr.source_count[*]", "u_*_count.source_gray", "u_*_count.source_count[*]", "u_posted_freed.source_gray", "u_posted_freed.source_count[*]", "u_nonposted_issued.source_gray", "u_nonposted_issued.source_count[*]"]
-reason = "Gray-coded FIFO pointers and event counts into two-flop synchronizers; the top bit of each Gray code equals its binary count's, so synthesis keeps one register for both"
+from = ["u_*_fifo.read_gray", "u_*_fifo.write_gray", "u_*_ptr.source_gray", "u_*_count.source_gray", "u_posted_freed.source_gray", "u_nonposted_issued.source_gray"]
+reason = "Gray-coded FIFO pointers and event counts into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_posted_cmd_fifo.read_bin[3]", "u_posted_cmd_fifo.write_bin[3]", "u_nonposted_cmd_fifo.read_bin[3]", "u_nonposted_cmd_fifo.write_bin[3]", "u_posted_write_ptr.source_count[8]", "u_nonposted_write_ptr.source_count[8]", "u_posted_read_ptr.source_count[8]", "u_nonposted_read_ptr.source_count[8]", "u_posted_freed.source_count[5]", "u_nonposted_issued.source_count[4]", "u_link_corrected_count.source_count[3]", "u_link_poison_count.source_count[3]"]
+reason = "the top bit of a Gray code equals the top bit of its binary count, so synthesis merges the two registers and keeps the binary name for these twelve. No other bit of a binary count may reach a synchronizer."
 
 [[crossing]]
 scheme = "synchroniser"
