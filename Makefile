@@ -7,6 +7,7 @@ all: final
 include flow/flow.mk
 -include model/model.mk
 include scripts/checks.mk
+include scripts/clock_tree.mk
 
 # FUNCTION
 lint:
