@@ -14,6 +14,16 @@ proc output_iterm {inst} {
 # Placement pulls both muxes toward scan_clk in the south-west gap. Each goes
 # back to its own clock port, so that its tree starts where the clock enters.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set scheduled {}
+set intent [open $::env(IOCB_SKEW_INTENT)]
+gets $intent
+while {[gets $intent line] >= 0} {
+  lassign [split $line ,] sink offset
+  if {$sink ne ""} {
+    dict set scheduled $sink $offset
+  }
+}
+close $intent
 set ::iocb_macro_clock_pins {}
 foreach clock {fclk lclk} {
   set port [$block findBTerm $clock]
@@ -28,13 +38,18 @@ foreach clock {fclk lclk} {
   utl::info FLW 920 "$clock mux [$mux getName] moved to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 
   # MACRO CLOCK PINS
-  # The tree builder would balance the macros with the registers and ignores
-  # set_clock_latency on their pins. They are taken off the tree here and
-  # hung on it early by clock_offsets.tcl.
+  # The tree builder ignores set_clock_latency on pins. A pin with a scheduled
+  # offset is taken off the tree here and hung on it early by
+  # clock_offsets.tcl; a pin scheduled at zero stays on the tree, which
+  # balances it with the registers.
   set tree [[output_iterm $mux] getNet]
   foreach iterm [$tree getITerms] {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sink "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $scheduled $sink] && [dict get $scheduled $sink] == 0.0} {
       continue
     }
     lappend ::iocb_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] $clock [$tree getName]]

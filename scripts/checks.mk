@@ -4,12 +4,14 @@ CHECKS_WORK = build/checks
 
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SKEW_DB ?= $(FLOW_RESULTS)/6_final.odb
+SKEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
 PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
 FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: own-checks four-state-sim scan-shift-sim skew-schedule hold-share utilization-em \
-  four-state-bad scan-shift-bad skew-schedule-bad hold-share-bad utilization-em-bad
+.PHONY: own-checks four-state-sim scan-shift-sim skew-schedule offset-slacks hold-share utilization-em \
+  four-state-bad scan-shift-bad skew-schedule-bad skew-schedule-over-bound hold-share-bad utilization-em-bad \
+  utilization-em-unmatched-bad
 
 own-checks: four-state-sim scan-shift-sim skew-schedule hold-share utilization-em
 
@@ -21,7 +23,11 @@ scan-shift-sim:
 	scripts/scan_shift_sim $(SCAN_NETLIST)
 
 skew-schedule:
-	SKEW_DB=$(SKEW_DB) openroad -exit -no_splash scripts/skew_schedule.tcl
+	SKEW_DB=$(SKEW_DB) SKEW_SPEF_DIR=$(SKEW_SPEF_DIR) openroad -exit -no_splash scripts/skew_schedule.tcl
+
+# Slacks at the macro clock pins, from which the intent table is written
+offset-slacks:
+	SLACK_DB=$(SKEW_DB) SLACK_SPEF_DIR=$(SKEW_SPEF_DIR) openroad -exit -no_splash scripts/offset_slacks.tcl
 
 hold-share:
 	HOLD_DB=$(HOLD_DB) openroad -exit -no_splash scripts/hold_share.tcl
@@ -41,7 +47,13 @@ scan-shift-bad:
 	scripts/scan_shift_sim $(CHECKS_WORK)/scan_shift_bad/scan_cut.v
 
 skew-schedule-bad:
-	SKEW_DB=$(SKEW_DB) SKEW_INTENT=tests/cases/skew_intent_wrong_offset.csv SKEW_REPORT=$(CHECKS_WORK)/skew_schedule_bad.rst \
+	SKEW_DB=$(SKEW_DB) SKEW_SPEF_DIR=$(SKEW_SPEF_DIR) SKEW_INTENT=tests/cases/skew_intent_wrong_offset.csv \
+	  SKEW_REPORT=$(CHECKS_WORK)/skew_schedule_bad.rst SKEW_WORK=$(CHECKS_WORK)/skew_schedule_bad \
+	  openroad -exit -no_splash scripts/skew_schedule.tcl
+
+skew-schedule-over-bound:
+	SKEW_DB=$(SKEW_DB) SKEW_SPEF_DIR=$(SKEW_SPEF_DIR) SKEW_INTENT=tests/cases/skew_intent_over_bound.csv \
+	  SKEW_REPORT=$(CHECKS_WORK)/skew_schedule_over_bound.rst SKEW_WORK=$(CHECKS_WORK)/skew_schedule_over_bound \
 	  openroad -exit -no_splash scripts/skew_schedule.tcl
 
 hold-share-bad:
@@ -49,3 +61,6 @@ hold-share-bad:
 
 utilization-em-bad:
 	python3 scripts/utilization_em.py $(PLACED_DB) $(FINAL_DB) tests/cases/em_over_limit
+
+utilization-em-unmatched-bad:
+	python3 scripts/utilization_em.py $(PLACED_DB) $(FINAL_DB) tests/cases/em_unmatched

@@ -9,19 +9,105 @@ proc setting {name default} {
   return $default
 }
 
-set ::env(SKEW_SDC) [setting SKEW_SDC $root/constraints/issoire_iocb_flow.sdc]
-set ::env(SKEW_INTENT) [setting SKEW_INTENT $scripts/skew_intent.csv]
+set ::env(SKEW_SDC) [file normalize [setting SKEW_SDC $root/constraints/issoire_iocb_func.sdc]]
+set ::env(SKEW_INTENT) [file normalize [setting SKEW_INTENT $scripts/skew_intent.csv]]
 set ::env(FLOW_HOME) [setting FLOW_HOME /opt/orfs/flow]
+set limits_file [setting SKEW_LIMITS $root/signoff/issoire_iocb.toml]
 set report [setting SKEW_REPORT $root/doc/skew_schedule.rst]
-set work $root/build/checks/skew_schedule
+set work [setting SKEW_WORK $root/build/checks/skew_schedule]
 file mkdir $work
+set misses {}
 
 # LIMITS
-set skew_limit 0.6
-set insertion_limit {fclk 3.0 lclk 2.7}
-set offset_limit 1.2
-set offset_tolerance 0.15
-set judged_corner slow
+# The specification's clock targets stand under [vars] in the sign-off
+# configuration, because sign-off measures none of them.
+proc toml_vars {path} {
+  set found {}
+  set table ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {[regexp {^\[+\s*([^]\s]+)\s*\]+$} $line - table]} {
+      continue
+    }
+    if {$table eq "vars" && [regexp {^([A-Za-z0-9_]+)\s*=\s*"?([^"]*)"?$} $line - key value]} {
+      dict set found $key [string trim $value]
+    }
+  }
+  close $file
+  return $found
+}
+
+set limit_names {
+  clock_insertion_fclk_ns "insertion delay of fclk"
+  clock_insertion_lclk_ns "insertion delay of lclk"
+  clock_skew_ns "skew within a domain"
+  clock_offset_ns "scheduled offset"
+  clock_offset_tolerance_ns "offset tolerance"
+  hold_buffer_pct "hold-buffer share"
+}
+set limits [toml_vars $limits_file]
+dict for {key label} $limit_names {
+  if {![dict exists $limits $key] || ![string is double -strict [dict get $limits $key]]} {
+    lappend misses "[file tail $limits_file] gives no $key ($label) under \[vars\]"
+    dict set limits $key ""
+  }
+}
+proc limit {key} {
+  return [dict get $::limits $key]
+}
+
+# An empty string where the value keeps within its limit.
+proc judge {value key text} {
+  if {[limit $key] eq ""} {
+    return "not judged"
+  }
+  if {$value > [limit $key]} {
+    return "$text over [limit $key] ns"
+  }
+  return ""
+}
+
+# INTENT
+set intent_rows {}
+set errors {}
+set intent_file [open $::env(SKEW_INTENT)]
+if {[gets $intent_file header] < 0 || ![string match "sink,offset_ns,reason*" $header]} {
+  lappend errors "[file tail $::env(SKEW_INTENT)] does not begin with the header sink,offset_ns,reason"
+}
+while {[gets $intent_file line] >= 0} {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  set fields [split $line ,]
+  set sink [string trim [lindex $fields 0]]
+  set offset [string trim [lindex $fields 1]]
+  set reason [string trim [join [lrange $fields 2 end] ,] "\" "]
+  if {![string is double -strict $offset]} {
+    lappend errors "$sink: offset '$offset' is no number"
+    continue
+  }
+  if {$reason eq ""} {
+    lappend errors "$sink: no reason given"
+  }
+  if {[limit clock_offset_ns] ne "" && abs($offset) > [limit clock_offset_ns]} {
+    lappend errors "$sink: intent $offset ns over [limit clock_offset_ns] ns"
+  }
+  dict set intent_rows $sink [list $offset $reason]
+}
+close $intent_file
+if {![dict size $intent_rows]} {
+  lappend errors "[file tail $::env(SKEW_INTENT)] has no offsets"
+}
+
+# A broken intent table is not timed.
+if {[llength $errors]} {
+  foreach miss [concat $misses $errors] {
+    puts "miss: $miss"
+  }
+  puts "SKEW SCHEDULE FAIL"
+  exit 1
+}
 
 # HOLD BUFFERS
 read_db $::env(SKEW_DB)
@@ -41,15 +127,16 @@ foreach corner $corners {
 }
 
 # RESULTS
-set misses {}
 set domain_rows {}
 set offsets {}
+set means {}
+set parasitics {}
 foreach corner $corners {
   set result [open $work/$corner.txt]
   while {[gets $result line] >= 0} {
     switch [lindex $line 0] {
       parasitics {
-        set parasitics [lindex $line 1]
+        dict set parasitics $corner [lindex $line 1]
       }
       missing {
         lassign $line - sink offset
@@ -57,25 +144,23 @@ foreach corner $corners {
       }
       domain {
         lassign $line - clock count mean skew insertion
-        set limit [dict get $insertion_limit $clock]
-        set verdict pass
+        dict set means $clock $corner $mean
+        set key clock_insertion_${clock}_ns
+        set verdicts [lsort -unique [lsearch -all -inline -not -exact [list [judge $skew clock_skew_ns skew] \
+          [judge $insertion $key insertion]] ""]]
         if {$count == 0} {
-          set verdict "no registers"
-        } elseif {$skew > $skew_limit} {
-          set verdict "skew over $skew_limit ns"
-        } elseif {$insertion > $limit} {
-          set verdict "insertion over $limit ns"
+          set verdicts [list "no registers"]
         }
-        if {$verdict ne "pass"} {
+        set verdict [expr {[llength $verdicts] ? [join $verdicts " and "] : "pass"}]
+        if {$verdict ni {pass "not judged"}} {
           lappend misses "$clock at $corner: $verdict"
         }
         lappend domain_rows [list $clock $corner $count [format %.3f $mean] [format %.3f $skew] \
-          [format %.3f $insertion] $limit $verdict]
+          [limit clock_skew_ns] [format %.3f $insertion] [limit $key] $verdict]
       }
       sink {
         lassign $line - sink clock intent achieved
         dict set offsets $sink clock $clock
-        dict set offsets $sink intent $intent
         dict set offsets $sink $corner $achieved
       }
     }
@@ -83,27 +168,54 @@ foreach corner $corners {
   close $result
 }
 
+dict for {sink row} $intent_rows {
+  if {![dict exists $offsets $sink]} {
+    lappend misses "$sink has no clock arrival"
+  }
+}
+
+# OFFSETS
+# An offset is set at the slow corner and scales with the tree's delay, so at
+# the other corners its intent is scaled by the ratio of the domain's means.
 set offset_rows {}
 dict for {sink figures} $offsets {
-  set intent [dict get $figures intent]
-  set achieved [dict get $figures $judged_corner]
-  set verdict pass
-  if {abs($intent) > $offset_limit || abs($achieved) > $offset_limit} {
-    set verdict "over $offset_limit ns"
-  } elseif {abs($achieved - $intent) > $offset_tolerance} {
-    set verdict [format "%.0f ps from intent" [expr {1000.0 * ($achieved - $intent)}]]
-  }
-  if {$verdict ne "pass"} {
-    lappend misses "$sink: $verdict"
-  }
-  set row [list $sink [dict get $figures clock] [format %.3f $intent]]
+  lassign [dict get $intent_rows $sink] intent reason
+  set clock [dict get $figures clock]
+  set row [list $sink $clock [format %.2f $intent]]
+  set verdicts {}
   foreach corner $corners {
-    lappend row [format %.3f [dict get $figures $corner]]
+    set achieved [dict get $figures $corner]
+    set scaled [expr {$intent * [dict get $means $clock $corner] / [dict get $means $clock slow]}]
+    lappend row [format "%.3f (%.3f)" $achieved $scaled]
+    if {$intent == 0} {
+      continue
+    }
+    set miss [judge [expr {abs($achieved)}] clock_offset_ns offset]
+    if {$miss eq ""} {
+      set miss [judge [expr {abs($achieved - $scaled)}] clock_offset_tolerance_ns miss]
+      if {$miss ni {"" "not judged"}} {
+        set miss [format "%+.0f ps off" [expr {1000.0 * ($achieved - $scaled)}]]
+      }
+    }
+    if {$miss eq "not judged" && "not judged" ni $verdicts} {
+      lappend verdicts $miss
+    } elseif {$miss ni {"" "not judged"}} {
+      lappend verdicts "$miss ($corner)"
+    }
+  }
+  set verdict [expr {[llength $verdicts] ? [join $verdicts ", "] : "pass"}]
+  if {$intent == 0} {
+    set verdict "in the skew"
+  } elseif {$verdict ni {pass "not judged"}} {
+    lappend misses "$sink: $verdict"
   }
   lappend offset_rows [concat $row [list $verdict]]
 }
 
 set hold_pct [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]
+if {[limit hold_buffer_pct] ne "" && $hold_pct > [limit hold_buffer_pct]} {
+  lappend misses [format "hold buffers at %.2f%% of standard-cell area" $hold_pct]
+}
 
 # REPORT
 proc table {header rows} {
@@ -134,37 +246,75 @@ proc table {header rows} {
   return [join $lines \n]
 }
 
+proc show {value {unit ""}} {
+  if {$value eq ""} {
+    return "no limit"
+  }
+  return $value$unit
+}
+
 set out [open $report w]
-puts $out ".. Generated by scripts/skew_schedule.tcl from the intent table [file tail $::env(SKEW_INTENT)]; do not edit."
+puts $out ".. Generated by scripts/skew_schedule.tcl from [file tail $::env(SKEW_INTENT)]; do not edit."
 puts $out ""
 puts $out "Clock skew schedule"
 puts $out "==================="
 puts $out ""
-puts $out "These figures come from [file tail $::env(SKEW_DB)] with parasitics $parasitics, with one corner loaded in each session."
-puts $out "A clock pin's arrival is the midpoint of its early and late rising clock in the functional mode."
-puts $out "The mean is taken over the registers of the domain, the skew over every sink that has no scheduled offset,"
-puts $out "and the insertion delay is the latest arrival of any sink."
+puts $out "The macro clock pins are taken off the register trees before the tree is built and are hung on them early"
+puts $out "at the offsets below. These figures come from ``$::env(SKEW_DB)`` in the functional mode"
+puts $out "([file tail $::env(SKEW_SDC)]), with one corner loaded in each session. The parasitics are:"
+puts $out ""
+foreach corner $corners {
+  puts $out "- $corner: [dict get $parasitics $corner]"
+}
+puts $out ""
+puts $out "A clock pin's arrival is the midpoint of its early and late rising clock, counted from the clock edge at the"
+puts $out "port, so it includes the port's driving cell (set_driving_cell in the SDC) as sign-off models it. The mean"
+puts $out "is taken over the registers of the domain. The skew covers every sink that has no scheduled offset, and the"
+puts $out "insertion delay is the latest arrival of any sink. The limits come from [string map [list $root/ {}] $limits_file]."
 puts $out ""
 puts $out "Clock domains"
 puts $out "-------------"
 puts $out ""
-puts $out [table {clock corner registers "mean (ns)" "skew (ns)" "insertion (ns)" "insertion limit (ns)" result} $domain_rows]
-puts $out ""
-puts $out "The skew limit is $skew_limit ns in each domain."
+puts $out [table {clock corner registers "mean (ns)" "skew (ns)" "skew limit (ns)" "insertion (ns)" \
+  "insertion limit (ns)" result} [lmap row $domain_rows {lmap cell $row {show $cell}}]]
 puts $out ""
 puts $out "Scheduled offsets"
 puts $out "-----------------"
 puts $out ""
-puts $out "An offset is the sink's arrival less the mean of its domain, so an early clock is negative."
-puts $out "Each offset is judged at the $judged_corner corner, where it is set, against its intent within [expr {round(1000 * $offset_tolerance)}] ps and $offset_limit ns overall."
+puts $out "An offset is the sink's arrival less the mean of its domain, so an early clock is negative. Each intent is set"
+puts $out "at the slow corner. At the other corners it is scaled by the ratio of the domain's mean to the slow one, shown"
+if {[limit clock_offset_tolerance_ns] ne "" && [limit clock_offset_ns] ne ""} {
+  puts $out "in parentheses. Each achieved offset must lie within [limit clock_offset_tolerance_ns] ns of its intent"
+  puts $out "and within [limit clock_offset_ns] ns of the mean, at every corner. A sink whose intent is no offset"
+  puts $out "counts in the skew."
+} else {
+  puts $out "in parentheses. The sign-off configuration gives no offset tolerance or bound, so no offset is judged. A sink whose"
+  puts $out "intent is no offset counts in the skew."
+}
 puts $out ""
 puts $out [table [concat {sink clock "intent (ns)"} [lmap corner $corners {format "%s (ns)" $corner}] result] $offset_rows]
+puts $out ""
+puts $out "The reasons, from scripts/skew_intent.csv:"
+puts $out ""
+dict for {sink row} $intent_rows {
+  puts $out "- ``$sink`` ([format %.2f [lindex $row 0]] ns): [lindex $row 1]"
+}
 puts $out ""
 puts $out "Hold buffers"
 puts $out "------------"
 puts $out ""
 puts $out [table {"hold buffers" "area (um2)" "standard-cell area (um2)" share limit} \
-  [list [list $hold_count [format %.1f $hold_area] [format %.1f $cell_area] [format %.2f%% $hold_pct] 8%]]]
+  [list [list $hold_count [format %.1f $hold_area] [format %.1f $cell_area] [format %.2f%% $hold_pct] \
+    [show [limit hold_buffer_pct] %]]]]
+if {[llength $misses]} {
+  puts $out ""
+  puts $out "Misses"
+  puts $out "------"
+  puts $out ""
+  foreach miss $misses {
+    puts $out "- $miss"
+  }
+}
 close $out
 
 foreach miss $misses {
