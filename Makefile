@@ -22,16 +22,7 @@ ci:
 	sh .ci/checks
 
 # HAND-OFF VIEWS
-VIEWS = build/views
-
-views: final
-	mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-	  VIEW_RESULTS=$(FLOW_RESULTS) VIEW_OUT=$(VIEWS) VIEW_CORNER=$$corner \
-	    openroad -exit -no_splash -threads 8 flow/views.tcl || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/issoire_iocb.gds
-	cp constraints/issoire_iocb_func.sdc constraints/issoire_iocb_shift.sdc $(VIEWS)/
+include scripts/views.mk
 
 # SIGN-OFF
 early: place

@@ -1,10 +1,433 @@
 Integration notes
 =================
 
-issoire_iocb is handed to the chip as one hardened flat block, 2040.48 x 1285.20 um, with the link layer abutting its
-west edge and the coherent fabric on its east edge. Its ports, packets and registers are specified in
-doc/interface.rst and its implementation in doc/spec.rst. These notes give what the chip must provide and what it
-gets.
+issoire_iocb is handed to the chip as one hardened flat block of 2040.48 x 1285.20 um, with the link layer abutting
+its west edge, the coherent fabric on its east edge and the AHB-Lite peripheral bridge reached over its north edge.
+Its ports, packets and registers are specified in doc/interface.rst and its implementation in doc/spec.rst. These
+notes give what the chip must provide and what it gets.
+
+The tables between the ``begin generated`` and ``end generated`` markers are written by
+scripts/views/integration_tables.tcl from the checked views and the sign-off report (``make views-doc RUN=...``), and
+each names the run it comes from. The rest of the text gives the settings that the tables follow from.
+
+Hand-off views
+--------------
+
+``make views`` brings the final database up to date through the flow and then writes the views from it into
+build/views, again wherever a view is older than the database or its scripts. Each view is read back by a script of
+ours, which fails the target on a mismatch, and ``make views-bad`` shows each of these scripts failing on a broken
+view (tests/cases/views_*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - contents
+     - read back by
+   * - layout
+     - ``issoire_iocb.gds``
+     - The final stream, with the kit's SRAM layouts merged in.
+     - scripts/views/check_gds.py: one top cell of the die's size, no placed cell without shapes, each SRAM macro
+       placed as often as in the netlist and equal to the kit's stream on every layer.
+   * - abstract
+     - ``issoire_iocb.lef``
+     - Outline, signal pins, the TopMetal1 stripes as ``VDD`` and ``VSS`` pins, obstructions.
+     - scripts/views/check_lef.tcl, beside the database: outline, every pin's shapes, layers and edge, obstructions
+       over the whole block on Metal1 to Metal5, nothing on TopMetal2.
+   * - netlist
+     - ``issoire_iocb.v``, ``issoire_iocb_scan_chains.txt``
+     - The routed netlist without fill cells, and the scan chains in shift order.
+     - scripts/views/check_netlist.tcl, beside the database: ports, instances and the net of every pin; each chain
+       followed through the netlist.
+   * - parasitics
+     - ``issoire_iocb_{slow,typ,fast}.spef``
+     - Extracted from the routed layout for each corner.
+     - scripts/views/check_spef.tcl: units, the corner's capacitance scale, unscaled resistance, every loaded net
+       annotated.
+   * - constraints
+     - ``issoire_iocb_{func,shift}_{slow,typ,fast}.sdc``
+     - The block's constraints for each mode, standing alone, with port delays counted from the clock ports.
+     - scripts/views/check_sdc.tcl: read in sta on the netlist and parasitics, every endpoint's setup and hold slack
+       equal within 1 ps to the block's own SDC read as sign-off reads it.
+   * - timing model
+     - ``issoire_iocb_{slow,typ,fast}.lib``
+     - The functional mode at one corner each.
+     - scripts/views/check_liberty.tcl: ports, supply pins and area, then the model under a wrapper against the flat
+       block at the same corner.
+
+The netlist leaves out the fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) only. The kit needs no tap cells and
+the flow places no decap cells. The antenna diodes stay, because they load their nets and the parasitics name their
+pins. The drivers without parasitics (683 in run base_full4) drive no load: unread inputs, the clock tree's dummy
+loads and the unused data outputs of the SRAM write ports.
+
+The kit's three SRAM streams share the names of many of their cells. The merged stream keeps one cell of each name
+with the shapes of every copy, so shapes are doubled or tripled there, but each macro covers exactly the kit's
+geometry on every layer. A chip that merges its own copies of these SRAMs will meet the same names.
+
+Pins
+----
+
+Every signal pin sits on the die edge that flow/io.tcl gives it: the link ports on the west edge, the fabric ports
+and ``fclk`` on the east edge, AHB-Lite in the gap at the north-east corner and the test ports in the two gaps on the
+south edge. Pins on the west and east edges are on Metal3, those on the north and south edges on Metal2.
+
+.. begin generated pins
+
+From run base_full4, flow commit 32c6246 (make views-doc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - direction
+     - pins
+     - along the edge (um)
+   * - west
+     - Metal3
+     - ``link_rx_data[0]``, ``link_rx_data[1]``, ``link_rx_data[2]``, ``link_rx_data[9]``, ``link_rx_data[11]``, ``link_rx_data[13]``, ``link_rx_data[17]``, ``link_rx_data[18]``, ``link_rx_data[19]``, ``link_rx_data[20]``, ``link_rx_data[21]``, ``link_rx_data[22]``, ``link_rx_data[23]``, ``link_rx_data[24]``, ``link_rx_data[25]``, ``link_rx_data[26]``, ``link_rx_data[27]``, ``link_rx_data[28]``, ``link_rx_data[29]``, ``link_rx_data[30]``, ``link_rx_data[31]``, ``link_rx_data[32]``, ``link_rx_data[33]``, ``link_rx_data[34]``, ``link_rx_data[35]``, ``link_rx_data[36]``, ``link_rx_data[37]``, ``link_rx_data[38]``, ``link_rx_data[39]``, ``link_rx_data[40]``, ``link_rx_data[41]``, ``link_rx_data[42]``, ``link_rx_data[43]``, ``link_rx_data[44]``, ``link_rx_data[45]``, ``link_rx_data[46]``, ``link_rx_data[47]``, ``link_rx_data[48]``, ``link_rx_data[49]``, ``link_rx_data[50]``, ``link_rx_data[51]``, ``link_rx_data[52]``, ``link_rx_data[53]``, ``link_rx_data[54]``, ``link_rx_data[55]``, ``link_rx_data[56]``, ``link_rx_data[57]``, ``link_rx_data[58]``, ``link_rx_data[59]``, ``link_rx_data[60]``, ``link_rx_data[61]``, ``link_rx_data[62]``, ``link_rx_data[63]``
+     - input
+     - 53
+     - 180.18 to 223.86
+   * - west
+     - Metal3
+     - ``link_rx_data[3]``, ``link_rx_data[4]``, ``link_rx_data[5]``, ``link_rx_data[6]``, ``link_rx_data[7]``, ``link_rx_data[8]``, ``link_rx_data[10]``, ``link_rx_data[12]``, ``link_rx_data[14]``, ``link_rx_data[15]``, ``link_rx_data[16]``
+     - input
+     - 11
+     - 449.82 to 507.78
+   * - west
+     - Metal3
+     - ``link_rx_ctl``
+     - input
+     - 1
+     - 528.78
+   * - west
+     - Metal3
+     - ``link_rx_valid``
+     - input
+     - 1
+     - 535.50
+   * - west
+     - Metal3
+     - ``link_rx_crd_pcmd``
+     - output
+     - 1
+     - 547.26
+   * - west
+     - Metal3
+     - ``link_rx_crd_pdat``
+     - output
+     - 1
+     - 556.50
+   * - west
+     - Metal3
+     - ``link_rx_crd_npdat``
+     - output
+     - 1
+     - 558.18
+   * - west
+     - Metal3
+     - ``link_rx_crd_npcmd``
+     - output
+     - 1
+     - 570.78
+   * - west
+     - Metal3
+     - ``link_ready``
+     - output
+     - 1
+     - 660.66
+   * - west
+     - Metal3
+     - ``lclk``
+     - input
+     - 1
+     - 661.50
+   * - west
+     - Metal3
+     - ``lclk_rst_n``
+     - input
+     - 1
+     - 662.34
+   * - west
+     - Metal3
+     - ``link_tx_poison``
+     - output
+     - 1
+     - 726.18
+   * - west
+     - Metal3
+     - ``link_tx_crd_cmd``
+     - input
+     - 1
+     - 913.50
+   * - west
+     - Metal3
+     - ``link_tx_crd_dat``
+     - input
+     - 1
+     - 979.86
+   * - west
+     - Metal3
+     - ``link_tx_data[63:0]``
+     - output
+     - 64
+     - 1003.38 to 1065.54
+   * - west
+     - Metal3
+     - ``link_tx_valid``
+     - output
+     - 1
+     - 1005.90
+   * - west
+     - Metal3
+     - ``link_tx_ctl``
+     - output
+     - 1
+     - 1007.58
+   * - east
+     - Metal3
+     - ``fab_prb_kind[1:0]``
+     - output
+     - 2
+     - 150.78 to 151.62
+   * - east
+     - Metal3
+     - ``fab_req_data[63:0]``
+     - output
+     - 64
+     - 448.98 to 560.70
+   * - east
+     - Metal3
+     - ``fab_req_be[7:0]``
+     - output
+     - 8
+     - 451.50 to 472.50
+   * - east
+     - Metal3
+     - ``fab_req_valid``
+     - output
+     - 1
+     - 557.34
+   * - east
+     - Metal3
+     - ``fab_req_poison``
+     - output
+     - 1
+     - 563.22
+   * - east
+     - Metal3
+     - ``fab_prb_addr[33:0]``
+     - output
+     - 34
+     - 579.18 to 616.98
+   * - east
+     - Metal3
+     - ``fab_req_vc``
+     - output
+     - 1
+     - 580.02
+   * - east
+     - Metal3
+     - ``fab_req_crd_p``
+     - input
+     - 1
+     - 580.86
+   * - east
+     - Metal3
+     - ``fab_req_crd_np``
+     - input
+     - 1
+     - 581.70
+   * - east
+     - Metal3
+     - ``fab_prb_valid``
+     - output
+     - 1
+     - 582.54
+   * - east
+     - Metal3
+     - ``fab_prb_tag[5:0]``
+     - output
+     - 6
+     - 583.38 to 587.58
+   * - east
+     - Metal3
+     - ``fab_prb_crd``
+     - input
+     - 1
+     - 588.42
+   * - east
+     - Metal3
+     - ``fab_req_ctl``
+     - output
+     - 1
+     - 607.74
+   * - east
+     - Metal3
+     - ``fclk``
+     - input
+     - 1
+     - 661.50
+   * - east
+     - Metal3
+     - ``fclk_rst_n``
+     - input
+     - 1
+     - 662.34
+   * - east
+     - Metal3
+     - ``fab_rsp_valid``
+     - input
+     - 1
+     - 833.70
+   * - east
+     - Metal3
+     - ``fab_rsp_ctl``
+     - input
+     - 1
+     - 837.90
+   * - east
+     - Metal3
+     - ``fab_rsp_tag[5:0]``
+     - input
+     - 6
+     - 854.70 to 883.26
+   * - east
+     - Metal3
+     - ``fab_rsp_kind[1:0]``
+     - input
+     - 2
+     - 858.90 to 907.62
+   * - east
+     - Metal3
+     - ``fab_rsp_beat[2:0]``
+     - input
+     - 3
+     - 949.62 to 1049.58
+   * - east
+     - Metal3
+     - ``fab_rsp_data[63:0]``
+     - input
+     - 64
+     - 1052.10 to 1105.02
+   * - north
+     - Metal2
+     - ``ahb_haddr[11:0]``
+     - input
+     - 12
+     - 1901.28 to 2025.12
+   * - north
+     - Metal2
+     - ``ahb_hrdata[31:0]``
+     - output
+     - 32
+     - 1909.92 to 1939.68
+   * - north
+     - Metal2
+     - ``ahb_hready``
+     - input
+     - 1
+     - 1940.64
+   * - north
+     - Metal2
+     - ``ahb_hreadyout``
+     - output
+     - 1
+     - 1941.60
+   * - north
+     - Metal2
+     - ``ahb_hresp``
+     - output
+     - 1
+     - 1942.56
+   * - north
+     - Metal2
+     - ``ahb_hsel``
+     - input
+     - 1
+     - 1943.52
+   * - north
+     - Metal2
+     - ``ahb_htrans[1:0]``
+     - input
+     - 2
+     - 1944.48 to 2020.32
+   * - north
+     - Metal2
+     - ``ahb_hwdata[31:0]``
+     - input
+     - 32
+     - 1945.44 to 2019.36
+   * - north
+     - Metal2
+     - ``ahb_hwrite``
+     - input
+     - 1
+     - 1970.40
+   * - north
+     - Metal2
+     - ``ahb_hsize[2:0]``
+     - input
+     - 3
+     - 2021.28 to 2023.20
+   * - south
+     - Metal2
+     - ``scan_in[3:0]``
+     - input
+     - 4
+     - 15.84 to 18.72
+   * - south
+     - Metal2
+     - ``scan_out[3:0]``
+     - output
+     - 4
+     - 27.36 to 30.24
+   * - south
+     - Metal2
+     - ``scan_en``
+     - input
+     - 1
+     - 37.92
+   * - south
+     - Metal2
+     - ``scan_clk``
+     - input
+     - 1
+     - 78.24
+   * - south
+     - Metal2
+     - ``test_mode``
+     - input
+     - 1
+     - 79.20
+   * - south
+     - Metal2
+     - ``scan_out[7:4]``
+     - output
+     - 4
+     - 1960.80 to 1963.68
+   * - south
+     - Metal2
+     - ``scan_in[7:4]``
+     - input
+     - 4
+     - 1964.64 to 1967.52
+
+.. end generated pins
+
+The abstract is written with ``write_abstract_lef -bloat_occupied_layers``, which covers every layer that the block
+uses with one obstruction over the whole block: Metal1 to Metal5 and TopMetal1. The exact shapes would leave gaps on
+Metal2 to Metal5 through which the chip could route over nets that were signed off without such neighbours, and the
+file would be six times larger. TopMetal1 holds the block's own supply stripes, so its obstruction is intended, and
+the supply pins lie inside it. The chip's straps reach the pin shapes with TopVia2, which OpenROAD's grid generator
+places through the obstruction. TopMetal2 has neither pins nor obstructions and belongs to the chip.
+
+The abstract carries no antenna figures, so the chip's antenna check cannot see the gates behind the block's input
+pins. Every input that the block reads drives one buffer or delay cell (the clock ports a clock mux), and a long chip
+net that ends at one needs its own protection.
 
 Clocks
 ------
@@ -33,54 +456,652 @@ Clocks
      - south-west gap
      - Used only while ``test_mode`` is 1.
 
-No clock is divided or forwarded. The constraints assume that every port, the clocks included, is driven by an
-``sg13g2_buf_4``. The clock trees inside the block reach every register within 3.0 ns (``fclk``) and 2.7 ns
-(``lclk``) of the port, and the Liberty model carries these latencies.
+No clock is divided or forwarded. The table gives the clock arrival at the clock pins of each domain (registers and
+SRAM clock pins) with the port driven by an ``sg13g2_buf_4``, as the constraints assume, and 5% derates: the earliest
+early arrival, the mean of early and late over all pins, and the latest late arrival. The mean is the one that the
+port budgets count from. The model columns are the timing model's clock tree paths, which start at an ideal clock
+edge on the port without a driver or derates, so they are lower. The SRAM clock pins are the earliest sinks of each
+domain, because their clocks are scheduled early. doc/skew_schedule.rst judges insertion delay and skew against
+their limits, measured from the port without a driver.
 
-Port timing
------------
+.. begin generated clocks
 
-The outside delays below are part of the block's constraints. They count from the mean clock arrival at the block's
-registers, so the chip must clock the neighbouring logic with the block's mean insertion delay, which the Liberty
-model gives, for the budgets to hold.
+From run base_full4, flow commit 32c6246 (make views-doc).
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - clock
+     - corner
+     - clock pins
+     - earliest (ns)
+     - mean (ns)
+     - latest (ns)
+     - model, earliest (ns)
+     - model, latest (ns)
+   * - ``fclk``
+     - slow
+     - 4801
+     - 1.331
+     - 1.973
+     - 2.450
+     - 1.182
+     - 2.114
+   * - ``lclk``
+     - slow
+     - 1492
+     - 1.406
+     - 2.059
+     - 2.709
+     - 1.163
+     - 2.262
+   * - ``fclk``
+     - typ
+     - 4801
+     - 0.833
+     - 1.256
+     - 1.631
+     - 0.759
+     - 1.436
+   * - ``lclk``
+     - typ
+     - 1492
+     - 0.872
+     - 1.302
+     - 1.808
+     - 0.758
+     - 1.561
+   * - ``fclk``
+     - fast
+     - 4801
+     - 0.550
+     - 0.846
+     - 1.160
+     - 0.519
+     - 1.044
+   * - ``lclk``
+     - fast
+     - 1492
+     - 0.575
+     - 0.874
+     - 1.282
+     - 0.523
+     - 1.138
+   * - ``scan_clk``
+     - slow
+     - 6293
+     - 1.694
+     - 2.426
+     - 3.027
+     - n/a
+     - n/a
+   * - ``scan_clk``
+     - typ
+     - 6293
+     - 1.080
+     - 1.564
+     - 2.038
+     - n/a
+     - n/a
+   * - ``scan_clk``
+     - fast
+     - 6293
+     - 0.735
+     - 1.076
+     - 1.459
+     - n/a
+     - n/a
+
+.. end generated clocks
+
+Port timing
+-----------
+
+The block's budgets count from the mean clock arrival at its registers, so the chip must clock the logic on the far
+side of each interface with that mean insertion delay for the budgets to hold. The constraints drive every input
+port with an ``sg13g2_buf_4`` and load every output with 10 fF (20 fF on the AHB-Lite outputs).
+
+The hand-off SDC gives each budget as a delay that counts from the clock's rising edge at the block's clock port, with
+the clock propagated. The block's own SDC counts it from the clock pin of the register nearest the mean arrival, and
+the timer takes that pin's late arrival for ``-max`` and its early arrival for ``-min``, so the hand-off delay is the
+budget plus that arrival on inputs and the budget less that arrival on outputs. The SDC's header names the register
+and its arrivals. These figures move with the corner, so there is one SDC for each mode and corner, and the rest of
+each file is the same. The constraints also carry the crossing bounds of the block's own SDC, with every register
+named, and they source no other file.
+
+.. begin generated budgets
+
+From run base_full4, flow commit 32c6246 (make views-doc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
      - clock
-     - input and output delay
-     - driver and load
-   * - ``link_*``
-     - lclk
-     - 4.0 ns
-     - ``sg13g2_buf_4``, 10 fF
-   * - ``fab_*``
-     - fclk
-     - 3.5 ns
-     - ``sg13g2_buf_4``, 10 fF
-   * - ``ahb_*``
-     - fclk
-     - 3.9 ns
-     - ``sg13g2_buf_4``, 20 fF
+     - budget, -max / -min (ns)
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - func
+     - ``ahb_*`` inputs
+     - ``fclk``
+     - 3.900 / 0.000
+     - 5.972 / 1.874
+     - 5.219 / 1.193
+     - 4.789 / 0.804
+   * - func
+     - ``fab_*`` inputs
+     - ``fclk``
+     - 3.500 / 0.000
+     - 5.572 / 1.874
+     - 4.819 / 1.193
+     - 4.389 / 0.804
+   * - func
+     - ``fclk_rst_n``
+     - ``fclk``
+     - 3.943 / 0.000
+     - 6.016 / 1.874
+     - 5.262 / 1.193
+     - 4.832 / 0.804
+   * - func
+     - ``lclk_rst_n``
+     - ``lclk``
+     - 5.600 / 0.000
+     - 7.763 / 1.956
+     - 6.967 / 1.236
+     - 6.518 / 0.830
+   * - func
+     - ``link_*`` inputs
+     - ``lclk``
+     - 4.000 / 0.000
+     - 6.163 / 1.956
+     - 5.367 / 1.236
+     - 4.918 / 0.830
+   * - func
+     - ``scan_in[3:0]``
+     - ``lclk``
+     - 5.600 / 0.000
+     - 7.763 / 1.956
+     - 6.967 / 1.236
+     - 6.518 / 0.830
+   * - func
+     - ``scan_in[7:4]``
+     - ``fclk``
+     - 3.943 / 0.000
+     - 6.016 / 1.874
+     - 5.262 / 1.193
+     - 4.832 / 0.804
+   * - func
+     - ``ahb_*`` outputs
+     - ``fclk``
+     - 3.900 / 0.000
+     - 1.828 / -1.874
+     - 2.581 / -1.193
+     - 3.011 / -0.804
+   * - func
+     - ``fab_*`` outputs
+     - ``fclk``
+     - 3.500 / 0.000
+     - 1.428 / -1.874
+     - 2.181 / -1.193
+     - 2.611 / -0.804
+   * - func
+     - ``link_*`` outputs
+     - ``lclk``
+     - 4.000 / 0.000
+     - 1.837 / -1.956
+     - 2.633 / -1.236
+     - 3.082 / -0.830
+   * - func
+     - ``scan_out[3:0]``
+     - ``lclk``
+     - 5.600 / 0.000
+     - 3.437 / -1.956
+     - 4.233 / -1.236
+     - 4.682 / -0.830
+   * - func
+     - ``scan_out[7:4]``
+     - ``fclk``
+     - 3.943 / 0.000
+     - 1.871 / -1.874
+     - 2.625 / -1.193
+     - 3.055 / -0.804
+   * - shift
+     - ``ahb_*`` inputs
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 12.548 / 2.304
+     - 11.643 / 1.486
+     - 11.130 / 1.022
+   * - shift
+     - ``fab_*`` inputs
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 12.548 / 2.304
+     - 11.643 / 1.486
+     - 11.130 / 1.022
+   * - shift
+     - ``fclk_rst_n``
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 12.548 / 2.304
+     - 11.643 / 1.486
+     - 11.130 / 1.022
+   * - shift
+     - ``lclk_rst_n``
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 12.548 / 2.304
+     - 11.643 / 1.486
+     - 11.130 / 1.022
+   * - shift
+     - ``link_*`` inputs
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 12.548 / 2.304
+     - 11.643 / 1.486
+     - 11.130 / 1.022
+   * - shift
+     - ``scan_en``
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 12.548 / 2.304
+     - 11.643 / 1.486
+     - 11.130 / 1.022
+   * - shift
+     - ``scan_in[7:0]``
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 12.548 / 2.304
+     - 11.643 / 1.486
+     - 11.130 / 1.022
+   * - shift
+     - ``test_mode``
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 12.548 / 2.304
+     - 11.643 / 1.486
+     - 11.130 / 1.022
+   * - shift
+     - ``ahb_*`` outputs
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 7.452 / -2.304
+     - 8.357 / -1.486
+     - 8.870 / -1.022
+   * - shift
+     - ``fab_*`` outputs
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 7.452 / -2.304
+     - 8.357 / -1.486
+     - 8.870 / -1.022
+   * - shift
+     - ``link_*`` outputs
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 7.452 / -2.304
+     - 8.357 / -1.486
+     - 8.870 / -1.022
+   * - shift
+     - ``scan_out[7:0]``
+     - ``scan_clk``
+     - 10.000 / 0.000
+     - 7.452 / -2.304
+     - 8.357 / -1.486
+     - 8.870 / -1.022
 
-Resets
-------
+.. end generated budgets
 
-- ``fclk_rst_n`` may be asserted at any time but must be released synchronously to ``fclk``, from a register on
-  ``fclk``, as AHB requires. It resets the whole block.
-- ``lclk_rst_n`` is asynchronous in both directions. It resets the link side only.
-- The fabric must be reset with the hub.
+In shift mode every port except the clocks is timed against ``scan_clk``, as the tester drives and strobes it.
+
+Timing model
+------------
+
+Each Liberty model describes the functional mode (``test_mode`` and ``scan_en`` at 0) at one corner, and was written
+in an OpenROAD session with only that corner loaded, from that corner's parasitics. With several corners loaded the
+fast model takes the slow clock-to-output delays, 1.4 to 1.6 ns late in run base_full4
+(tests/cases/views_liberty_two_corners.tcl).
+
+The shift mode is not modelled. A Liberty cell holds one set of arcs, and the chip selects modes with its own test
+controls, not with the model's. Shift runs at 25 MHz with 10 ns tester budgets and more than 23 ns of setup slack at
+every corner in run base_full4, so the chip's test paths are timed flat on the netlist, parasitics and shift SDC.
+
+The model leaves out what the chip adds in its own analysis:
+
+- No input has a driver, because the model writer counts the clock port's driving cell into every arc. The models
+  are written from the functional SDC without ``set_driving_cell``.
+- The writer sets the port delays, loads and derates aside, and the arcs carry no clock uncertainty.
+- The clock-to-output arcs give the latest arrival only, so a hold check on a path from a block output is optimistic
+  by the spread between latest and earliest in the table below.
+- The SRAM fast views are characterized at -55 C and the cells at -40 C, so the fast model is an estimate wherever a
+  macro is on the path.
+
+The table compares the model, read back under a wrapper as the chip will read it, with the flat block at the same
+corner: on the worst input of each interface (setup and hold, counted from the clock port) and on the latest output.
+Under the model's own conditions (no drivers, no derates, no uncertainty) the check allows 20 ps between the two, and
+in the run below they agree to the picosecond. The last column is the flat block with 5% derates and an
+``sg13g2_buf_4`` on every input, clock ports included. The hold requirement at the inputs grows most there, mostly
+because the driven clock port is slower than the ideal one, so the chip must give the block's inputs that much more
+hold margin than the model asks, or time them flat.
+
+.. begin generated arcs
+
+From run base_full4, flow commit 32c6246 (make views-doc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port
+     - arc
+     - model (ns)
+     - flat (ns)
+     - flat, 5% derates and drivers (ns)
+   * - slow
+     - ``link_rx_data[60]``
+     - setup
+     - 0.523
+     - 0.523
+     - 0.526
+   * - slow
+     - ``link_rx_data[60]``
+     - hold
+     - -0.416
+     - -0.416
+     - 0.042
+   * - slow
+     - ``fab_rsp_data[1]``
+     - setup
+     - 0.062
+     - 0.062
+     - 0.043
+   * - slow
+     - ``fab_rsp_data[1]``
+     - hold
+     - 0.087
+     - 0.087
+     - 0.436
+   * - slow
+     - ``ahb_hwdata[3]``
+     - setup
+     - 0.927
+     - 0.927
+     - 0.957
+   * - slow
+     - ``ahb_hwdata[3]``
+     - hold
+     - 0.434
+     - 0.434
+     - 0.777
+   * - slow
+     - ``link_ready``
+     - clock to output, latest
+     - 2.939
+     - 2.939
+     - 3.420
+   * - slow
+     - ``link_ready``
+     - clock to output, earliest
+     - 2.939
+     - 2.914
+     - 3.070
+   * - slow
+     - ``fab_req_data[45]``
+     - clock to output, latest
+     - 2.709
+     - 2.709
+     - 3.075
+   * - slow
+     - ``fab_req_data[45]``
+     - clock to output, earliest
+     - 2.709
+     - 2.634
+     - 2.710
+   * - slow
+     - ``ahb_hrdata[2]``
+     - clock to output, latest
+     - 2.580
+     - 2.580
+     - 2.940
+   * - slow
+     - ``ahb_hrdata[2]``
+     - clock to output, earliest
+     - 2.580
+     - 2.553
+     - 2.634
+   * - typ
+     - ``link_rx_data[60]``
+     - setup
+     - 0.177
+     - 0.177
+     - 0.209
+   * - typ
+     - ``link_rx_data[60]``
+     - hold
+     - -0.108
+     - -0.108
+     - 0.146
+   * - typ
+     - ``fab_rsp_data[1]``
+     - setup
+     - -0.030
+     - -0.030
+     - -0.024
+   * - typ
+     - ``fab_rsp_data[1]``
+     - hold
+     - 0.117
+     - 0.117
+     - 0.320
+   * - typ
+     - ``ahb_hwdata[3]``
+     - setup
+     - 0.452
+     - 0.452
+     - 0.485
+   * - typ
+     - ``ahb_hwdata[3]``
+     - hold
+     - 0.339
+     - 0.339
+     - 0.535
+   * - typ
+     - ``link_ready``
+     - clock to output, latest
+     - 1.873
+     - 1.873
+     - 2.135
+   * - typ
+     - ``link_ready``
+     - clock to output, earliest
+     - 1.873
+     - 1.864
+     - 1.923
+   * - typ
+     - ``fab_req_data[45]``
+     - clock to output, latest
+     - 1.692
+     - 1.692
+     - 1.901
+   * - typ
+     - ``fab_req_data[45]``
+     - clock to output, earliest
+     - 1.692
+     - 1.640
+     - 1.670
+   * - typ
+     - ``ahb_hrdata[2]``
+     - clock to output, latest
+     - 1.652
+     - 1.652
+     - 1.858
+   * - typ
+     - ``ahb_hrdata[2]``
+     - clock to output, earliest
+     - 1.652
+     - 1.633
+     - 1.664
+   * - fast
+     - ``link_rx_data[60]``
+     - setup
+     - 0.013
+     - 0.013
+     - 0.051
+   * - fast
+     - ``link_rx_data[60]``
+     - hold
+     - 0.025
+     - 0.025
+     - 0.175
+   * - fast
+     - ``fab_rsp_data[1]``
+     - setup
+     - -0.075
+     - -0.075
+     - -0.053
+   * - fast
+     - ``fab_rsp_data[1]``
+     - hold
+     - 0.114
+     - 0.114
+     - 0.235
+   * - fast
+     - ``ahb_hwdata[3]``
+     - setup
+     - 0.202
+     - 0.202
+     - 0.237
+   * - fast
+     - ``ahb_hwdata[3]``
+     - hold
+     - 0.268
+     - 0.268
+     - 0.382
+   * - fast
+     - ``link_ready``
+     - clock to output, latest
+     - 1.273
+     - 1.273
+     - 1.424
+   * - fast
+     - ``link_ready``
+     - clock to output, earliest
+     - 1.273
+     - 1.267
+     - 1.282
+   * - fast
+     - ``fab_req_data[45]``
+     - clock to output, latest
+     - 1.122
+     - 1.122
+     - 1.242
+   * - fast
+     - ``fab_req_data[45]``
+     - clock to output, earliest
+     - 1.122
+     - 1.097
+     - 1.100
+   * - fast
+     - ``ahb_hrdata[2]``
+     - clock to output, latest
+     - 1.112
+     - 1.112
+     - 1.232
+   * - fast
+     - ``ahb_hrdata[2]``
+     - clock to output, earliest
+     - 1.112
+     - 1.102
+     - 1.104
+
+.. end generated arcs
+
+Power
+-----
+
+The block's supply pins are TopMetal1 stripes of 3.0 um, VDD and VSS in pairs 3.0 um apart at a pitch of 75.6 um,
+running north-south over the whole core (flow/pdn.tcl). A few shorter pieces of the same nets sit in the channels
+between the SRAM macros. The chip's TopMetal2 straps cross the stripes east-west and connect at every crossing.
+
+.. begin generated supply
+
+From run base_full4, flow commit 32c6246 (make views-doc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - full-height stripes
+     - first at x (um)
+     - pitch (um)
+     - shorter pieces
+   * - VDD
+     - TopMetal1
+     - 27
+     - 29.68
+     - 75.60
+     - 6
+   * - VSS
+     - TopMetal1
+     - 27
+     - 23.68
+     - 75.60
+     - 6
+
+.. end generated supply
+
+The static drop was analysed with the supply fed at the crossings of straps 100 um apart for each net, VDD from
+y = 50 um and VSS half a pitch above it (flow/power_sources.tcl, ``power.sources`` in signoff/issoire_iocb.toml). The
+limit is 3% of the supply per rail for the block, measured from those crossings. The chip's drop down to its straps
+adds to it and must be budgeted by the chip. The current is that of the testbench's workload run.
+
+.. begin generated power
+
+From run base_full4, flow commit 32c6246 (make views-doc).
+
+The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 54.26 mW at 1.20 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - current (mA)
+     - static drop
+   * - VDD
+     - 45.2
+     - 1.54 mV (0.129%)
+   * - VSS
+     - 45.2
+     - 1.80 mV (0.150%)
+
+.. end generated power
+
+Resets and link_ready
+---------------------
+
+- ``fclk_rst_n`` (hub reset) may be asserted at any time but must be released synchronously to ``fclk``, from a
+  register on ``fclk``, as AHB requires. It resets the whole block, and the fabric must be reset with the hub.
+- ``lclk_rst_n`` (link warm reset) is asynchronous in both directions and resets the link side only.
+
+After a hub reset the AHB port takes an address phase in the first cycle and holds its data phase with
+``ahb_hreadyout`` at 0 until the ``fclk`` domain is out of reset. ``link_ready`` rises once both domains are out of
+reset and the flush handshake has run, and the fabric grants its request and probe credits again from 0.
+
+A link reset alone drains the ``fclk`` side while the link side is held in reset. ``link_ready`` falls at once and
+stays low until every fabric request outstanding at the reset has completed, so its length depends on the fabric's
+slowest response. The fabric credits, the registers and ``ERR_STATUS`` keep their values, and the registers stay
+accessible throughout.
 
 The link layer must follow ``link_ready``.
 
 - While ``link_ready`` is 0 it must not send, and beats and transmit credit pulses are ignored.
 - When ``link_ready`` falls it discards every receive credit it holds, and it drops a response whose beats stop.
 - After ``link_ready`` rises it counts receive credits from the grant pulses only, and it returns transmit credits
-  with ``link_tx_crd_*``. The bridge grants all initial credits within 40 cycles.
-
-A link reset lasts until every fabric request outstanding at the reset has completed. ``link_ready`` stays low for
-that time, which depends on the fabric's slowest response.
+  with ``link_tx_crd_*``. The bridge grants all initial credits within 40 cycles, one pulse per cycle on each
+  ``link_rx_crd_*`` output.
 
 Fabric assumptions
 ------------------
@@ -96,44 +1117,6 @@ The bridge relies on the following, which are also assumptions of its message mo
 - After a hub reset the fabric grants its request and probe credits again, starting from 0. A link reset leaves the
   fabric credits as they are.
 
-Power
------
-
-The block's supply pins are TopMetal1 stripes, VDD and VSS pairs 3.0 um wide at a 75.6 um pitch, running north-south
-over the whole core. The chip's TopMetal2 straps cross them and connect at every crossing. We assume a strap pitch of
-100 um for each net, and the sign-off configuration's ``power.sources`` places the feed points at those crossings.
-TopMetal2 is left free over the whole block.
-
-The block holds its own static drop to 3% of the supply on each rail, measured from those crossings. The chip's drop
-down to its straps is outside that share and must be budgeted by the chip. The planned block current is 100 mA at
-1.2 V, and the sign-off run's power figure replaces it.
-
-Hand-off views
---------------
-
-``make views`` builds the views from the final routed database.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - contents
-   * - GDS
-     - the full layout, SRAM macros included
-   * - LEF abstract
-     - outline, signal pins on Metal2 and Metal3, TopMetal1 supply pins, obstructions on the layers the block uses
-   * - Liberty timing model
-     - one per corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C), each written in its own session
-   * - SDC
-     - ``func`` (``fclk`` and ``lclk``) and ``shift`` (``scan_clk``)
-   * - netlist and SPEF
-     - the final netlist and its extracted parasitics per corner
-   * - skew schedule
-     - the scheduled offsets against the achieved ones, with the hold-buffer share
-
-The kit's SRAM fast views are characterized at -55 C, so the fast Liberty model is an estimate wherever a macro is on
-the path.
-
 Test
 ----
 
@@ -145,8 +1128,8 @@ Test
      - hook-up
    * - ``test_mode``
      - south-west gap
-     - 1 for the whole of a scan test, 0 in operation. Selects ``scan_clk`` and puts every internal reset under the
-       port resets.
+     - 1 for the whole of a scan test, 0 in operation. Selects ``scan_clk`` for both clock trees and puts every
+       internal reset under the port resets.
    * - ``scan_en``
      - south-west gap
      - 1 while shifting. Also opens every clock gate.
@@ -160,6 +1143,98 @@ Test
      - south-east gap
      - Chains 4 to 7, ``fclk`` registers.
 
-There are eight chains, each within one clock domain, so they need no lockup latch. In shift mode every port is timed
-against ``scan_clk`` with 10 ns of input and output delay. Scan patterns must hold ``fclk_rst_n`` and ``lclk_rst_n``
-high while shifting. In operation ``test_mode`` and ``scan_en`` must be tied low.
+There are eight chains, four in each clock domain, so no chain needs a lockup latch. Each ``scan_out`` port has a
+buffer of its own beside the pin, and no chain ends on the first stage of a synchronizer (flow/dft.tcl). The
+``fclk`` chains are about three times as long as the ``lclk`` ones, so the longest chain sets the shift length of a
+pattern. ``issoire_iocb_scan_chains.txt`` lists every chain's flops from ``scan_in`` to ``scan_out``, and the scan
+shift simulation (``make scan-shift-sim``) flushes a pattern through each chain of the routed netlist.
+
+.. begin generated scan
+
+From run base_full4, flow commit 32c6246 (make views-doc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+     - domain
+     - flops
+     - inverting
+     - first flop
+     - last flop
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``lclk``
+     - 371
+     - no
+     - ``u_posted_cmd_fifo.g_entry[6].word[3]$_DFF_P_``
+     - ``u_release_fifo.read_gray[2]$_DFF_PN0_``
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``lclk``
+     - 371
+     - no
+     - ``u_nonposted_cmd_fifo.g_entry[5].word[4]$_DFF_P_``
+     - ``u_nonposted_cmd_fifo.g_entry[6].word[28]$_DFF_P_``
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``lclk``
+     - 371
+     - no
+     - ``u_link_ingress.rx_data[39]$_DFF_PN0_``
+     - ``u_nonposted_cmd_fifo.g_entry[4].word[21]$_DFF_P_``
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``lclk``
+     - 370
+     - no
+     - ``u_link_ingress.rx_data[25]$_DFF_PN0_``
+     - ``u_link_egress.buffer_word[79]$_DFF_PN0_``
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``fclk``
+     - 1198
+     - no
+     - ``u_request_gen.posted_word[0]$_DFF_PN0_``
+     - ``u_request_gen.tag_write_data[45]$_DFF_PN0_``
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``fclk``
+     - 1198
+     - no
+     - ``u_ordering_unit.posted_head_addr[3]$_DFF_PN0_``
+     - ``u_probe_collector.buffer_data[16]$_DFF_PN0_``
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``fclk``
+     - 1198
+     - no
+     - ``u_ordering_unit.np_pop_data[9]$_DFFE_PN0P_``
+     - ``u_ordering_unit.g_posted[2].payload[1]$_DFF_P_``
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``fclk``
+     - 1197
+     - no
+     - ``u_ordering_unit.g_nonposted[4].payload[9]$_DFF_P_``
+     - ``u_ordering_unit.g_nonposted[6].payload[0]$_DFF_P_``
+
+.. end generated scan
+
+Scan patterns must hold ``fclk_rst_n`` and ``lclk_rst_n`` high while shifting. In operation ``test_mode`` and
+``scan_en`` must be tied low.
+
+Not signed off
+--------------
+
+The items still open in the block's sign-off are listed here before the release.
