@@ -116,9 +116,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 5 -verbose 1
 # Extracted parasitics after detailed routing still find a few slew, setup
 # and hold misses that global routing did not show. eco.tcl repairs them and
-# routes the design again, in a session of its own ahead of the filler cells:
-# sourced in the routing session, the second detailed_route left 7454 Metal2
-# minimum-area faults.
+# routes only the changed nets again, ahead of the filler cells. The extractor
+# rewrites every routed wire in place and drops the router's minimum-area
+# patches, so eco_wires.tcl keeps a copy of each wire across it.
 export PRE_FILLCELL_TCL = $(IOCB_ROOT)/flow/eco.tcl
 
 # FINISHING

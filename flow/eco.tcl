@@ -1,16 +1,39 @@
+source [file join [file dirname [info script]] eco_wires.tcl]
 
 # ROUTED PARASITICS
+# read_spef gives the resizer no parasitics source, so the nets that it changes
+# would be timed on wire-load models. Placement estimates stand in for them.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 set ::iocb_eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-write_spef $::iocb_eco_spef
-read_spef $::iocb_eco_spef
+iocb_extract $::iocb_eco_spef
 
 puts "ECO before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# CELLS AND NETS BEFORE REPAIR
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set pins_before [$net getName] [lsort $pins]
+  }
+}
 
 # REPAIR
 # The route stage drops the flow's slack margins, so they come under names of
@@ -20,30 +43,77 @@ global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin $::env(IOCB_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(IOCB_HOLD_MARGIN) -verbose
+
+# LEGALIZE AROUND UNCHANGED CELLS
+set changed_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    dict set changed_cells $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# REROUTE
-# The router misreads a saved wire that turns at a point with an extension
-# (DRT-1010 on orthogonal wires), so every signal wire is routed again along
-# the guides. Global routing gives guides to the nets that the repair made.
-set block [ord::get_db_block]
+# WIRES OF CHANGED NETS
+# A net keeps its wire when its pins and their cells' masters and places are
+# as before.
+set reroute {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getName]
+    lappend pins "$cell/[[$iterm getMTerm] getName]"
+    if {[dict exists $changed_cells $cell]} {
+      set moved 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  set name [$net getName]
+  if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+    dict set reroute $name $net
+  }
+}
+set changed_nets [dict size $reroute]
+# Any wire that the router would misread is routed again as well.
+foreach net [iocb_unreadable_nets] {
+  dict set reroute [$net getName] $net
+}
+puts "ECO reroutes [dict size $reroute] nets: $changed_nets changed,\
+  [expr {[dict size $reroute] - $changed_nets}] more with an unreadable wire,\
+  [dict size $changed_cells] changed cells"
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# REROUTE
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-if {[repair_antennas]} {
+if {[dict size $reroute] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+  }
 }
 
 # RESULT
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $::iocb_eco_spef
-read_spef $::iocb_eco_spef
+iocb_extract $::iocb_eco_spef
 puts "ECO after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
