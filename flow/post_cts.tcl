@@ -1,3 +1,11 @@
+# LONG CLOCK WIRES
+# The tree builder hangs a register that no cluster takes straight on a leaf
+# of its H-tree, up to 525 um from the driver, where the clock pin's slew
+# reached 300 ps at typical against a 150 ps limit. Clock wires longer than
+# 400 um get repeaters before the offsets are tuned on the finished tree.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 400
+
 source $::env(IOCB_CLOCK_OFFSETS)
 
 # Port budgets count from the mean clock arrival, which exists only now, so

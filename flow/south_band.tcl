@@ -25,6 +25,7 @@ proc south_band_columns {} {
   return $columns
 }
 
-# Both ends keep a gap for the write data from the west and the supply
-# stripes; the two slots take the rest of the core's free width.
-set ::iocb_south_end_gap 15.0
+# The outer columns stand flush with the core's edges, so that no strip of
+# rows is left beside them without a supply stripe, and the two slots take
+# the core's whole free width.
+set ::iocb_south_end_gap 0.0
