@@ -32,3 +32,10 @@ foreach name [sta::scenes] {
     set_layer_rc -via $via -resistance $ohms -corner $name
   }
 }
+
+# Without a corner the same figures also go into the database's cut layers,
+# which the extractor reads. The stock detailed placement sources the
+# platform's file again and leaves 2 ohm there.
+dict for {via ohms} $via_ohms {
+  set_layer_rc -via $via -resistance $ohms
+}

@@ -95,3 +95,69 @@ A first ECO that kept the untouched wires stopped in the router:
 The wires are orthogonal. The router misreads a saved wire that turns at a point with an extension. The ECO
 therefore removes every signal wire and routes the whole design again along the guides, which doubles the routing
 time.
+
+Correction: the cause of DRT-1010 and of the minimum-area faults
+----------------------------------------------------------------
+
+The reading above was wrong on both counts. ``extract_parasitics`` calls ``odb::orderWires`` on the whole block
+and rewrites every routed wire in the database: it joins the router's two-point paths into long paths and drops
+every RECT patch, which are the router's minimum-area patches. The router, reading a wire back, looks for a change
+of direction only when the next point has no extension, so a rewritten wire that turns into an extended end point
+reads as a diagonal. ``link_tx_poison`` after one extraction is one path ending ``(960 726600) (960 726180) (480
+726180 ext)``, which is the diagonal of the error. Counted on a copy of ``base_grt/5_2_route.odb`` (its first
+routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires
+     - RECT patches
+     - nets the router misreads
+     - Metal2 / Metal3 / Metal4 shapes under 0.144 um2
+   * - as routed
+     - 58,104
+     - 0
+     - 167 / 0 / 0 (wire ends at SRAM pin edges, which the deck passes)
+   * - after one ``extract_parasitics``
+     - 0
+     - 1,692 (1,656 on SRAM pins, 36 on ports)
+     - 26,366 / 5,674 / 2,293
+
+The deck counted 26,666 / 5,697 / 2,266 on ``base``. The old ``flow/eco.tcl`` extracted after its second routing,
+just before the fill stage saved the database, so the patches were lost there and not in the router or the
+stream-out: 400 patches drawn at random from ``base_grt/6_final.def`` are all in its GDS. The port pin is on its
+track and of minimum area, and a longer pin (1.44 um, tried on a copy) made the same jog and the same misreading.
+
+``flow/eco_wires.tcl`` keeps a copy of every wire across extraction and restores it, and ``flow/eco.tcl`` reroutes
+only the nets whose pins or cells changed. On copies of ``base_grt/5_2_route.odb`` at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - nets rerouted
+     - router markers
+     - time (s)
+     - setup / hold after (ns)
+     - patches kept
+   * - whole reroute (old)
+     - all
+     - 0
+     - 1,752
+     - -1.094 / -0.185
+     - 0
+   * - changed nets, first pass
+     - 915 (394 cells)
+     - 0
+     - 1,306
+     - +0.152 / +0.095
+     - 57,745
+   * - changed nets, second pass
+     - 81 (32 cells)
+     - 0
+     - 984
+     - +0.099 / +0.100
+     - 57,778
+
+The repair timed the nets it changed on placement estimates, because ``read_spef`` gives the resizer no parasitics
+source of its own. The router's misreading remains in OpenROAD 26Q2; ``iocb_extract`` works around it.
