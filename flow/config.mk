@@ -82,13 +82,12 @@ export POST_RESIZE_TCL = $(IOCB_ROOT)/flow/place_opt.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too.
-# Leaves of at most 8 sinks within 100 um, so that few registers are left
-# without a cluster and hang on an upper net. Gated branches are balanced in
-# levels with the free ones, and the tree's buffers and wires go round the
-# macros rather than over them. CTS_ARGS replaces the stock flags.
+# Leaves of at most 8 sinks within 60 um, buffers every 300 um. Balancing
+# levels across the clock gates and steering round the macros were tried
+# (run r6): both deepened the tree, and the macro-aware tree hung channel
+# sinks on H-tree leaves 800 um away, 0.7 ns after the fclk mean.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
-  -distance_between_buffers 200 -balance_levels -obstruction_aware
+  -sink_clustering_max_diameter 60 -distance_between_buffers 300
 export PRE_CTS_TCL = $(IOCB_ROOT)/flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IOCB_ROOT)/flow/post_cts.tcl

@@ -33,8 +33,10 @@ foreach clock {fclk lclk} {
   set x [expr {max([$core xMin] + 4 * $row_height,
                    min([$core xMax] - $width - 4 * $row_height, [$port_box xMin]))}]
   set y [expr {[$core yMin] + $row_height * round(double([$port_box yMin] - [$core yMin]) / $row_height)}]
+  # The tree builder moves a placed mux to the middle of the scan_clk tree's
+  # sinks, 1,100 um from lclk's port, so the mux is fixed where it stands.
   $mux setLocation $x $y
-  $mux setPlacementStatus PLACED
+  $mux setPlacementStatus FIRM
   utl::info FLW 920 "$clock mux [$mux getName] moved to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 
   # MACRO CLOCK PINS
