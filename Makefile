@@ -30,5 +30,5 @@ early: place
 
 # The own checks run even when the command fails, and either failure fails.
 signoff: final
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k own-checks || status=1; exit $$status

@@ -6,7 +6,7 @@ SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SKEW_DB ?= $(FLOW_RESULTS)/6_final.odb
 SKEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
-PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
+START_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: own-checks four-state-sim scan-shift-sim skew-schedule offset-slacks hold-share utilization-em \
@@ -33,7 +33,7 @@ hold-share:
 	HOLD_DB=$(HOLD_DB) openroad -exit -no_splash scripts/hold_share.tcl
 
 utilization-em:
-	python3 scripts/utilization_em.py $(PLACED_DB) $(FINAL_DB) $(SIGNOFF_OUT)
+	python3 scripts/utilization_em.py $(START_DB) $(FINAL_DB) $(SIGNOFF_OUT)
 
 # BAD INPUTS
 # Each of these runs a check on a broken input and must fail.
@@ -60,7 +60,7 @@ hold-share-bad:
 	HOLD_DB=$(HOLD_DB) HOLD_LIMIT_PCT=0.01 openroad -exit -no_splash scripts/hold_share.tcl
 
 utilization-em-bad:
-	python3 scripts/utilization_em.py $(PLACED_DB) $(FINAL_DB) tests/cases/em_over_limit
+	python3 scripts/utilization_em.py $(START_DB) $(FINAL_DB) tests/cases/em_over_limit
 
 utilization-em-unmatched-bad:
-	python3 scripts/utilization_em.py $(PLACED_DB) $(FINAL_DB) tests/cases/em_unmatched
+	python3 scripts/utilization_em.py $(START_DB) $(FINAL_DB) tests/cases/em_unmatched

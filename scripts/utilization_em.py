@@ -346,7 +346,7 @@ def read_currents(path, failures):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("placed", help="placed database")
+    parser.add_argument("placed", help="database of the floorplan, with the synthesized netlist")
     parser.add_argument("final", help="database that the sign-off run read")
     parser.add_argument("signoff_out", help="sign-off output folder with ir/NET.current.csv")
     parser.add_argument("--tolerance", type=float, default=3.0, help="utilization points either side of the start")
