@@ -163,3 +163,71 @@ through the fixed plan, and the resolution is now part of the specification.
      - serious
      - All 32 slots are marked free after the drain and before the acknowledgement.
      - link_reset_loop run with forty resets in a row
+
+Layout findings
+---------------
+
+The first full layout (run ``base_full4``, flow 32c6246) was read against the specification and the sign-off
+reports. Each finding below names the failing case, its fix and the run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - LR-1
+     - The inbound rows filled the core's width and met it only through two slots of about 37 um at the channel's
+       ends. The syndrome net from ``s2_from_nonposted`` ran round the non-posted row's east end (five repeaters,
+       1.26 ns) and missed setup by 0.450 ns at slow. Eight SRAM inputs crossed a macro unbuffered and broke their
+       0.595 ns slew limit.
+     - serious
+     - Both rows stand in three shared columns with two slots of 97 um between them, flush with the core's edges,
+       soft-blocked beside the macros. Halos are 40 um on pin edges and 10 um elsewhere. The syndrome paths gained
+       1.18 ns at placement.
+     - ``runs/south_band.rst`` (``fpA``, ``fpB``, ``fpC``) and the routed run in ``runs/README.rst``
+   * - LR-2
+     - The flow timed every corner with nominal wires, while sign-off scales capacitance by 1.12 at slow and 0.88 at
+       fast. The syndrome path read -0.065 ns in the flow and -0.450 ns in sign-off.
+     - serious
+     - ``flow/set_rc.tcl`` scales each corner's layer capacitance as sign-off does and puts the LEF's via
+       resistances into the database, and ``flow/eco_wires.tcl`` reads the routed extraction into each corner with
+       the same scale. Flow and sign-off now agree to the picosecond on the listed endpoints.
+     - ``runs/rc_correlation.rst``
+   * - LR-3
+     - The routed-design repair rerouted every net, because a partial reroute stopped on DRT-1010, and left about
+       10,000 minimum-area faults. The extractor reorders each wire in place and drops the router's minimum-area
+       patches, and a reordered wire that turns at an extended end point is what the router misreads.
+     - serious
+     - The repair keeps a copy of every wire across extraction and restores it, and reroutes only the nets whose
+       pins or cells changed.
+     - ``runs/post_route_repair.rst``
+   * - LR-4
+     - ``flow/post_cts.tcl`` hung a buffer before each register that the tree builder left on an upper net. Those
+       registers arrived late: ``u_link_ingress.rx_data[63]`` was 0.520 ns after the lclk mean against a 0.5 ns
+       port window, and eight clock pins were over 150 ps at typical.
+     - moderate
+     - The patch is gone. The test clock muxes are fixed at their ports, which the tree builder had moved to the
+       middle of the die, and clock wires over 400 um get repeaters before the offsets are tuned. Level balancing
+       and macro-aware steering were tried and dropped: they deepened the tree and hung channel registers on
+       leaves 800 um away.
+     - ``runs/r6.rst``, and ``make clock-tree`` on the release run
+   * - LR-5
+     - Every macro clock pin was scheduled 0.6 ns early without a reason, write and read ports alike.
+     - moderate
+     - ``scripts/offset_slacks.tcl`` reports both sides of each pin at slow and fast, and ``scripts/skew_intent.csv``
+       gives each pin its offset and reason. Six pins need none and stay on the tree.
+     - ``doc/skew_schedule.rst``
+   * - LR-6
+     - The current-density script could not place 9480 segments inside the SRAM supply pins and failed.
+     - minor
+     - The pins are placed from each macro's master by its orientation and origin, and every segment is judged.
+     - ``tests/cases/em_over_limit``, ``tests/cases/em_unmatched``
+   * - LR-7
+     - Two crossing entries admitted every bit of a binary count as a synchronizer source.
+     - minor
+     - Only the top bit of each count, which synthesis shares with the Gray code, is listed.
+     - crossings check, and its failure with the entry removed

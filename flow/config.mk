@@ -97,6 +97,11 @@ export IOCB_SKEW_INTENT = $(IOCB_ROOT)/scripts/skew_intent.csv
 # repair keeps a fifth of each capacitance and transition limit in hand.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
+# The flow's routed timing equals sign-off's at every endpoint that
+# runs/rc_correlation.rst lists, so the setup margin holds no correlation
+# allowance and only keeps the repair from stopping on the limit. The hold
+# margin covers the routed detours that the fast corner's repair at global
+# route cannot see yet.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 export IOCB_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -70,3 +70,40 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 7450 / 1669 / 666 minimum-area faults on Metal2 / 3 / 4, 8 Metal2 spacing
      - 726,431
+   * - ``fpA`` (``runs/south_band.rst``)
+     - d2d3045
+     - global route, stopped on overflow
+     - +1.744 placed on ``s3_syndrome`` (ideal clocks)
+     - n/a
+     - n/a
+     - 1482
+     - not routed
+     - n/a
+   * - ``fpB`` (``runs/south_band.rst``)
+     - d2d3045
+     - global route, stopped on overflow
+     - +1.664 placed on ``s3_syndrome``
+     - n/a
+     - n/a
+     - 152
+     - not routed
+     - n/a
+   * - ``fpC`` (``runs/south_band.rst``)
+     - d2d3045
+     - routed, sign-off of slack, clocks and electrical only (``build/signoff/fpC``); the final report stopped on
+       PSM-0069 (floating rows beside the outer columns)
+     - -0.012 at global route, +0.114 signed off
+     - 0
+     - +0.066 signed off
+     - 0
+     - 0 router markers
+     - n/a
+   * - ``r6`` (``runs/r6.rst``)
+     - d2d3045
+     - GDS, whole sign-off run ``build/signoff/issoire_iocb``
+     - +0.230 signed off
+     - 0
+     - +0.062 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 763,146

@@ -37,8 +37,13 @@ load_spef $::env(RC_SIGNOFF_SPEF)
 set out [open $::env(RC_OUT) w]
 puts $out "endpoint,flow_ns,signoff_ns,difference_ns"
 dict for {pin flow_slack} $endpoints {
-  set path [find_timing_paths -path_delay $kind -to $pin -group_path_count 1]
-  set signoff_slack [get_property [lindex $path 0] slack]
+  set signoff_slack ""
+  foreach path [find_timing_paths -path_delay $kind -to $pin -sort_by_slack -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$signoff_slack eq "" || $slack < $signoff_slack} {
+      set signoff_slack $slack
+    }
+  }
   puts $out [format "%s,%.3f,%.3f,%.3f" [get_full_name $pin] $flow_slack $signoff_slack [expr {$signoff_slack - $flow_slack}]]
 }
 close $out
