@@ -11,9 +11,10 @@ proc output_iterm {inst} {
 }
 
 # TEST CLOCK MUXES
-# Placement pulls both muxes toward scan_clk in the south-west gap. Each goes
+# Placement pulls both muxes toward scan_clk in the south band's west slot. Each goes
 # back to its own clock port, so that its tree starts where the clock enters.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set scheduled {}
 set intent [open $::env(IOCB_SKEW_INTENT)]
 gets $intent
@@ -32,6 +33,7 @@ foreach clock {fclk lclk} {
   set width [[$mux getMaster] getWidth]
   set x [expr {max([$core xMin] + 4 * $row_height,
                    min([$core xMax] - $width - 4 * $row_height, [$port_box xMin]))}]
+  set x [expr {[$core xMin] + $site_width * round(double($x - [$core xMin]) / $site_width)}]
   set y [expr {[$core yMin] + $row_height * round(double([$port_box yMin] - [$core yMin]) / $row_height)}]
   # The tree builder moves a placed mux to the middle of the scan_clk tree's
   # sinks, 1,100 um from lclk's port, so the mux is fixed where it stands.
