@@ -37,6 +37,13 @@ foreach clock {fclk lclk} {
   set y [expr {[$core yMin] + $row_height * round(double([$port_box yMin] - [$core yMin]) / $row_height)}]
   # The tree builder moves a placed mux to the middle of the scan_clk tree's
   # sinks, 1,100 um from lclk's port, so the mux is fixed where it stands.
+  # A fixed cell keeps its orientation, so it takes the one of its row to
+  # meet the rails the right way round.
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      $mux setOrient [$row getOrient]
+    }
+  }
   $mux setLocation $x $y
   $mux setPlacementStatus FIRM
   utl::info FLW 920 "$clock mux [$mux getName] moved to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
