@@ -7,76 +7,65 @@ writes, reads and probes, collects probe responses with dirty data, and returns 
 to the link. Registers are on an AHB-Lite port on the north edge. The block is one flat level with ten SRAM macros
 (three 256x80 two-port buffers and a 64x64 tag table), full scan in eight chains and clock gating.
 
-**It is not signed off.** The latest pass went to a routed GDS (flow at commit 32c6246, RTL frozen at d2d3045, run
-base_full4) and the whole `signoff run` on it fails on setup at
-slow (-0.450 ns on six syndrome registers), on minimum-area faults that the routed-design repair leaves, on SRAM
-pin slew and capacitance, and on clock-pin slew and one port register's skew. Every miss stands in signoff/pending
-with its figure. What is closed and open is listed below.
+![routed layout of run r6](runs/route.png)
 
-![routed layout](runs/route.png)
+**It is not signed off.** The latest whole `signoff run` is on run r6 (flow of commit 5929000, RTL frozen at
+d2d3045, `build/signoff/issoire_iocb`, runs/r6.rst). Every sign-off check passes on it except the port-register
+window of `clocks` at the slow corner (fclk 0.705 ns, lclk 0.531 ns, against 0.5 ns). The tree settings that
+caused it are changed in the flow from commit e4ee678 on; a routed run with them has not yet been signed off.
 
 ## Targets and results
 
-Figures name the commit of the design and the run that gave them. Runs are recorded in runs/ (runs/README.rst), and
-the whole sign-off run's figures in runs/signoff.csv.
+Figures name the run that gave them; runs are recorded in runs/ (runs/README.rst).
 
-| target | specification | measured | commit, run |
+| target | specification | measured | run |
 |---|---|---|---|
-| posted-write interval | at most 9.0 lclk cycles | 9.0 | d2d3045, signoff bench in `build/signoff/full4` |
-| posted-write latency | at most 15 fclk cycles | 8.78 | d2d3045, signoff bench |
-| inbound beats per lclk cycle | at least 1.0 | 1.0 | d2d3045, signoff bench |
-| outbound beats per lclk cycle | at least 1.0 | 1.0 | d2d3045, signoff bench |
-| collector stalls, back to back on one tag | 0 | 0 | d2d3045, signoff bench |
+| posted-write interval | at most 9.0 lclk cycles | 9.0 | r6, sign-off bench |
+| posted-write latency | at most 15 fclk cycles | 8.78 | r6, sign-off bench |
+| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | r6, sign-off bench |
+| collector stalls, back to back on one tag | 0 | 0 | r6, sign-off bench |
 | standard cells at RTL freeze | about 31,000 (estimate) | 20,150 logic cells (21,871 with buffers and ties) at `POSTED_DEPTH` 24 | d2d3045, `make synth` |
-| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | 24ad6f4, `build/signoff/full4` |
-| mutants | signoff's bars | 29 of 30 (all), 19 of 20 (control) | 24ad6f4, `build/signoff/full4` |
-| fclk setup, slow, placed | within -0.35 ns | +0.030 ns (ideal clocks, after placement repair) | 6d218a7, runs/base_full3.rst |
-| lclk setup, slow, placed | within -0.5 ns | +2.845 ns | 6d218a7, runs/base_full3.rst |
-| utilization at the floorplan | 53% | 52.7% at synthesis, 55.7% placed (core 2020.32 x 1262.52 um) | d2d3045, base_full4 |
-| setup, signed off | 0 | -0.450 ns at slow (6 endpoints, TNS -1.28 ns); met at typical and fast and in shift | base_full4, `build/signoff/full4` |
-| hold, signed off | 0 | met in both modes at every corner (worst +0.08 ns at fast) | base_full4 |
-| insertion delay | fclk 3.0 ns, lclk 2.7 ns | register mean 2.0 ns at slow in sign-off; 1.64 / 1.43 ns by the own script | base_full4, doc/skew_schedule.rst |
-| skew within a domain | 0.6 ns | fclk 0.418 ns, lclk 0.296 ns at slow | base_full4, doc/skew_schedule.rst |
-| scheduled macro offsets | within 150 ps of -0.6 ns | -0.47 to -0.51 ns at slow, all 19 within 130 ps | base_full4, doc/skew_schedule.rst |
-| hold buffers | under 8% of cell area | 3.02% (1345 cells) | base_full4, `make hold-share` |
-| IR drop | 3% per rail | 0.15% | base_full4 |
-| routing, DRC | clean | minimum-area faults from the routed-design repair (see open items) | base_full4 |
-| LVS, antenna | clean | clean | base_full4 |
-| scan shift | every chain flushes | 8 chains, 6274 flops, pass | base_full4, `make scan-shift-sim` |
+| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | r6 |
+| mutants | sign-off's bars | 29 of 30 (all), 19 of 20 (control) | r6 |
+| starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 61.3% routed | r6, `make utilization-em` |
+| setup, signed off | 0 | +0.230 ns func slow; met at every corner in both modes | r6 |
+| hold, signed off | 0 | +0.062 ns (shift, fast); +0.100 ns func fast | r6 |
+| port registers within the clock window | 0.5 ns of the mean | fclk 0.705 ns, lclk 0.531 ns at slow; met at typical and fast | r6 |
+| clock-pin slew at typical | 150 ps | 110.7 ps | r6 |
+| insertion delay | fclk 3.0 ns, lclk 2.7 ns | 2.809 / 2.897 ns at slow | r6, doc/skew_schedule.rst |
+| skew within a domain | 0.6 ns | fclk 0.884 ns, lclk 0.720 ns at slow; met at typical and fast | r6, doc/skew_schedule.rst |
+| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 15 of 19 within; four 163 to 275 ps late at slow | r6, doc/skew_schedule.rst |
+| hold buffers | under 8% of cell area | 1.92% (898 cells) | r6, `make hold-share` |
+| IR drop | 3% per rail | 0.10% | r6 |
+| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | r6 |
+| power on the workload | | 52.8 mW | r6 |
+| scan shift, four-state reset | pass | 8 chains, 6274 flops; pass | r6 |
 
 ## What is closed
 
-- Specification, interface, plan review table, integration notes and test plan in doc/. RTL freeze is declared in
-  doc/spec.rst: commit d2d3045, 20,150 logic cells at `POSTED_DEPTH` 24, core 2020.32 x 1262.52 um (52.7% at the
-  measured area, one row and 15 sites over the 53% outline) in a die of 2040.48 x 1285.20 um. The design stays about
-  10,850 logic cells under the 31,000 estimate at the largest depth; nothing was added or removed to move the count.
+- Specification, interface, design review (with the layout findings LR-1 to LR-7), integration notes and test plan
+  in doc/. RTL freeze is declared in doc/spec.rst: commit d2d3045 at `POSTED_DEPTH` 24, in a die of 2040.48 x
+  1285.20 um. The design stays about 10,850 logic cells under the 31,000 estimate at the largest depth; nothing was
+  added or removed to move the count.
 - Two Murphi models (`make model`) and a testbench of twelve runs, all passing, with coverage and mutants in CI.
-- Flow to GDS with the designed floorplan, macro grids on every SRAM supply band, eight scan chains within their
-  domains, clock trees with the macro clock pins hung 0.6 ns early, repair at placement, after the tree, at global
-  route and on the routed design.
-- In the whole run: lock, design, bench, coverage, mutants, gate-level simulation, equivalence, the RTL comparison,
-  structure, crossings, placement, macros, grid, IR drop, antenna, LVS, power, corners, parasitics, constraints and
-  exceptions pass, as does hold everywhere.
-- Own checks on the routed design pass: scan shift, four-state reset simulation, skew schedule, hold-buffer share.
-  The utilization and current-density script fails, since it cannot yet place 9480 current segments inside the SRAM
-  supply pins and 23 via segments; what it can judge is within the limits.
+- The south band is opened by two slots between shared macro columns (runs/south_band.rst): the syndrome paths
+  close, and no SRAM pin is over its slew or capacitance limit.
+- The flow times each corner with sign-off's wire scale and via resistances, and its routed slack equals sign-off's
+  at every listed endpoint (runs/rc_correlation.rst).
+- The routed-design repair reroutes only the nets it changed and keeps the router's minimum-area patches across
+  extraction; routing and the kit's DRC deck are clean (runs/post_route_repair.rst).
+- Hand-off views by `make views`, each read back by its own check (doc/integration.rst).
+- Own checks on r6: scan shift, four-state reset, hold-buffer share and current density pass.
 
 ## What is open
 
-Each item is in signoff/pending with its figure.
-
-- Setup at slow, -0.450 ns on the request generator's syndrome registers. The SEC-DED tree sits in the channel
-  between the posted and non-posted rows, and the `s3_syndrome` registers above the non-posted row, so the net must
-  leave the channel at its east end. The fix is a late clock offset for those registers in the skew schedule, or
-  keeping them in the channel; neither has been run.
-- The routed-design repair (flow/eco.tcl) routes the design a second time, because the router misreads saved wires
-  (DRT-1010). That second routing leaves thousands of Metal2 to Metal4 minimum-area faults, which the first routing
-  did not have; the cause is not yet found.
-- Eight SRAM inputs over their slew limit and four SRAM outputs over 64 fF, on nets along the macro rows.
-- Eight clock pins over 150 ps of slew at typical, and one link port register 0.52 ns after the lclk mean (0.5 ns).
-- The current-density script does not read the SRAM supply pins (signoff/pending, utilization_em).
-- The own skew script reports insertion about 0.4 ns below sign-off's clock arrival, since it starts at the clock
-  port without the driving cell; its offsets and skew are relative and agree.
+- The port-register window and the own skew check at the slow corner on r6, both from the tree stage
+  (runs/r6.rst): the tree builder moved the test clock muxes to the middle of the die, and its macro-aware mode
+  hung channel registers on leaves 800 um away. The flow now fixes the muxes at their ports and runs the plain
+  builder; at the tree stage that puts port registers within 348 / 177 ps of the means at slow (estimated
+  parasitics).
+- Four scheduled offsets came out 163 to 275 ps later than their intent on routed wires, while the taps were tuned
+  within 89 ps on placement estimates.
 
 ## Tools
 
@@ -88,12 +77,13 @@ SG13G2 kit ($PDK_ROOT) and, for `make model` only, rumur and a C compiler.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command (9 min on a clean clone of 1c0851a): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
+| `.ci/run` | the test command (11 min 20 s on a clean clone of 3fe55cd): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models and their broken variants |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, results in build/flow |
-| `make views` | hand-off views in build/views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, results in build/flow (8 threads, `FLOW_THREADS`) |
+| `make views` | hand-off views in build/views, each read back by its check; `make views-bad` shows each check failing |
 | `make signoff` | everything to GDS, then `signoff run signoff/issoire_iocb.toml` and the project's own checks |
-| `make own-checks` | four-state reset simulation, scan shift simulation, skew schedule, hold-buffer share, utilization and grid current density |
+| `make own-checks` | four-state reset simulation, scan shift simulation, skew schedule, hold-buffer share, starting utilization and grid current density |
+| `make clock-tree`, `make clock-tree-cts` | clock tree levels, trunk registers, clock-pin slews and arrivals per corner |
 
 build/ is a working folder and is never committed.
