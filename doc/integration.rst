@@ -74,7 +74,7 @@ south edge. Pins on the west and east edges are on Metal3, those on the north an
 
 .. begin generated pins
 
-From run base_full4, flow commit 32c6246 (make views-doc).
+From run release 1.0, commit 570aae4 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -87,52 +87,52 @@ From run base_full4, flow commit 32c6246 (make views-doc).
      - along the edge (um)
    * - west
      - Metal3
-     - ``link_rx_data[0]``, ``link_rx_data[1]``, ``link_rx_data[2]``, ``link_rx_data[9]``, ``link_rx_data[11]``, ``link_rx_data[13]``, ``link_rx_data[17]``, ``link_rx_data[18]``, ``link_rx_data[19]``, ``link_rx_data[20]``, ``link_rx_data[21]``, ``link_rx_data[22]``, ``link_rx_data[23]``, ``link_rx_data[24]``, ``link_rx_data[25]``, ``link_rx_data[26]``, ``link_rx_data[27]``, ``link_rx_data[28]``, ``link_rx_data[29]``, ``link_rx_data[30]``, ``link_rx_data[31]``, ``link_rx_data[32]``, ``link_rx_data[33]``, ``link_rx_data[34]``, ``link_rx_data[35]``, ``link_rx_data[36]``, ``link_rx_data[37]``, ``link_rx_data[38]``, ``link_rx_data[39]``, ``link_rx_data[40]``, ``link_rx_data[41]``, ``link_rx_data[42]``, ``link_rx_data[43]``, ``link_rx_data[44]``, ``link_rx_data[45]``, ``link_rx_data[46]``, ``link_rx_data[47]``, ``link_rx_data[48]``, ``link_rx_data[49]``, ``link_rx_data[50]``, ``link_rx_data[51]``, ``link_rx_data[52]``, ``link_rx_data[53]``, ``link_rx_data[54]``, ``link_rx_data[55]``, ``link_rx_data[56]``, ``link_rx_data[57]``, ``link_rx_data[58]``, ``link_rx_data[59]``, ``link_rx_data[60]``, ``link_rx_data[61]``, ``link_rx_data[62]``, ``link_rx_data[63]``
+     - ``link_rx_data[0]``, ``link_rx_data[1]``, ``link_rx_data[2]``, ``link_rx_data[3]``, ``link_rx_data[4]``, ``link_rx_data[5]``, ``link_rx_data[7]``, ``link_rx_data[9]``, ``link_rx_data[10]``, ``link_rx_data[11]``, ``link_rx_data[12]``, ``link_rx_data[13]``, ``link_rx_data[14]``, ``link_rx_data[15]``, ``link_rx_data[16]``, ``link_rx_data[17]``, ``link_rx_data[18]``, ``link_rx_data[19]``, ``link_rx_data[20]``, ``link_rx_data[21]``, ``link_rx_data[22]``, ``link_rx_data[23]``, ``link_rx_data[24]``, ``link_rx_data[25]``, ``link_rx_data[26]``, ``link_rx_data[27]``, ``link_rx_data[28]``, ``link_rx_data[29]``, ``link_rx_data[30]``, ``link_rx_data[31]``, ``link_rx_data[32]``, ``link_rx_data[33]``, ``link_rx_data[34]``, ``link_rx_data[35]``, ``link_rx_data[36]``, ``link_rx_data[37]``, ``link_rx_data[38]``, ``link_rx_data[39]``, ``link_rx_data[40]``, ``link_rx_data[41]``, ``link_rx_data[42]``, ``link_rx_data[43]``, ``link_rx_data[44]``, ``link_rx_data[45]``, ``link_rx_data[46]``, ``link_rx_data[47]``, ``link_rx_data[48]``, ``link_rx_data[49]``, ``link_rx_data[50]``, ``link_rx_data[51]``, ``link_rx_data[52]``, ``link_rx_data[53]``, ``link_rx_data[54]``, ``link_rx_data[55]``, ``link_rx_data[56]``, ``link_rx_data[57]``, ``link_rx_data[58]``, ``link_rx_data[59]``, ``link_rx_data[60]``, ``link_rx_data[61]``, ``link_rx_data[62]``, ``link_rx_data[63]``
      - input
-     - 53
-     - 180.18 to 223.86
+     - 62
+     - 182.70 to 257.46
    * - west
      - Metal3
-     - ``link_rx_data[3]``, ``link_rx_data[4]``, ``link_rx_data[5]``, ``link_rx_data[6]``, ``link_rx_data[7]``, ``link_rx_data[8]``, ``link_rx_data[10]``, ``link_rx_data[12]``, ``link_rx_data[14]``, ``link_rx_data[15]``, ``link_rx_data[16]``
+     - ``link_rx_data[6]``, ``link_rx_data[8]``
      - input
-     - 11
-     - 449.82 to 507.78
+     - 2
+     - 460.74 to 478.38
    * - west
      - Metal3
      - ``link_rx_ctl``
      - input
      - 1
-     - 528.78
-   * - west
-     - Metal3
-     - ``link_rx_valid``
-     - input
-     - 1
-     - 535.50
+     - 544.74
    * - west
      - Metal3
      - ``link_rx_crd_pcmd``
      - output
      - 1
-     - 547.26
+     - 551.46
    * - west
      - Metal3
-     - ``link_rx_crd_pdat``
-     - output
+     - ``link_rx_valid``
+     - input
      - 1
-     - 556.50
+     - 553.98
    * - west
      - Metal3
      - ``link_rx_crd_npdat``
      - output
      - 1
-     - 558.18
+     - 564.06
+   * - west
+     - Metal3
+     - ``link_rx_crd_pdat``
+     - output
+     - 1
+     - 590.94
    * - west
      - Metal3
      - ``link_rx_crd_npcmd``
      - output
      - 1
-     - 570.78
+     - 608.58
    * - west
      - Metal3
      - ``link_ready``
@@ -156,76 +156,76 @@ From run base_full4, flow commit 32c6246 (make views-doc).
      - ``link_tx_poison``
      - output
      - 1
-     - 726.18
+     - 942.90
    * - west
      - Metal3
      - ``link_tx_crd_cmd``
      - input
      - 1
-     - 913.50
+     - 972.30
    * - west
      - Metal3
      - ``link_tx_crd_dat``
      - input
      - 1
-     - 979.86
-   * - west
-     - Metal3
-     - ``link_tx_data[63:0]``
-     - output
-     - 64
-     - 1003.38 to 1065.54
+     - 983.22
    * - west
      - Metal3
      - ``link_tx_valid``
      - output
      - 1
-     - 1005.90
+     - 991.62
+   * - west
+     - Metal3
+     - ``link_tx_data[63:0]``
+     - output
+     - 64
+     - 995.82 to 1053.78
    * - west
      - Metal3
      - ``link_tx_ctl``
      - output
      - 1
-     - 1007.58
-   * - east
-     - Metal3
-     - ``fab_prb_kind[1:0]``
-     - output
-     - 2
-     - 150.78 to 151.62
+     - 997.50
    * - east
      - Metal3
      - ``fab_req_data[63:0]``
      - output
      - 64
-     - 448.98 to 560.70
+     - 195.30 to 503.58
+   * - east
+     - Metal3
+     - ``fab_prb_kind[1:0]``
+     - output
+     - 2
+     - 201.18 to 202.02
    * - east
      - Metal3
      - ``fab_req_be[7:0]``
      - output
      - 8
-     - 451.50 to 472.50
+     - 208.74 to 233.94
    * - east
      - Metal3
      - ``fab_req_valid``
      - output
      - 1
-     - 557.34
-   * - east
-     - Metal3
-     - ``fab_req_poison``
-     - output
-     - 1
-     - 563.22
+     - 559.86
    * - east
      - Metal3
      - ``fab_prb_addr[33:0]``
      - output
      - 34
-     - 579.18 to 616.98
+     - 578.34 to 616.98
    * - east
      - Metal3
      - ``fab_req_vc``
+     - output
+     - 1
+     - 579.18
+   * - east
+     - Metal3
+     - ``fab_req_poison``
      - output
      - 1
      - 580.02
@@ -252,19 +252,19 @@ From run base_full4, flow commit 32c6246 (make views-doc).
      - ``fab_prb_tag[5:0]``
      - output
      - 6
-     - 583.38 to 587.58
-   * - east
-     - Metal3
-     - ``fab_prb_crd``
-     - input
-     - 1
-     - 588.42
+     - 583.38 to 588.42
    * - east
      - Metal3
      - ``fab_req_ctl``
      - output
      - 1
-     - 607.74
+     - 585.90
+   * - east
+     - Metal3
+     - ``fab_prb_crd``
+     - input
+     - 1
+     - 589.26
    * - east
      - Metal3
      - ``fclk``
@@ -279,34 +279,34 @@ From run base_full4, flow commit 32c6246 (make views-doc).
      - 662.34
    * - east
      - Metal3
-     - ``fab_rsp_valid``
-     - input
-     - 1
-     - 833.70
-   * - east
-     - Metal3
-     - ``fab_rsp_ctl``
-     - input
-     - 1
-     - 837.90
-   * - east
-     - Metal3
      - ``fab_rsp_tag[5:0]``
      - input
      - 6
-     - 854.70 to 883.26
+     - 863.94 to 936.18
+   * - east
+     - Metal3
+     - ``fab_rsp_valid``
+     - input
+     - 1
+     - 877.38
    * - east
      - Metal3
      - ``fab_rsp_kind[1:0]``
      - input
      - 2
-     - 858.90 to 907.62
+     - 903.42 to 927.78
+   * - east
+     - Metal3
+     - ``fab_rsp_ctl``
+     - input
+     - 1
+     - 921.90
    * - east
      - Metal3
      - ``fab_rsp_beat[2:0]``
      - input
      - 3
-     - 949.62 to 1049.58
+     - 943.74 to 962.22
    * - east
      - Metal3
      - ``fab_rsp_data[63:0]``
@@ -375,46 +375,46 @@ From run base_full4, flow commit 32c6246 (make views-doc).
      - 2021.28 to 2023.20
    * - south
      - Metal2
-     - ``scan_in[3:0]``
-     - input
-     - 4
-     - 15.84 to 18.72
-   * - south
-     - Metal2
      - ``scan_out[3:0]``
      - output
      - 4
-     - 27.36 to 30.24
+     - 725.28 to 728.16
    * - south
      - Metal2
      - ``scan_en``
      - input
      - 1
-     - 37.92
+     - 729.12
+   * - south
+     - Metal2
+     - ``scan_in[3:0]``
+     - input
+     - 4
+     - 730.08 to 732.96
    * - south
      - Metal2
      - ``scan_clk``
      - input
      - 1
-     - 78.24
+     - 796.32
    * - south
      - Metal2
      - ``test_mode``
      - input
      - 1
-     - 79.20
+     - 797.28
    * - south
      - Metal2
      - ``scan_out[7:4]``
      - output
      - 4
-     - 1960.80 to 1963.68
+     - 1525.92 to 1528.80
    * - south
      - Metal2
      - ``scan_in[7:4]``
      - input
      - 4
-     - 1964.64 to 1967.52
+     - 1529.76 to 1532.64
 
 .. end generated pins
 
@@ -466,7 +466,7 @@ their limits, measured from the port without a driver.
 
 .. begin generated clocks
 
-From run base_full4, flow commit 32c6246 (make views-doc).
+From run release 1.0, commit 570aae4 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -482,73 +482,73 @@ From run base_full4, flow commit 32c6246 (make views-doc).
    * - ``fclk``
      - slow
      - 4801
-     - 1.331
-     - 1.973
-     - 2.450
-     - 1.182
-     - 2.114
+     - 1.241
+     - 2.152
+     - 2.663
+     - 1.275
+     - 2.505
    * - ``lclk``
      - slow
      - 1492
-     - 1.406
-     - 2.059
-     - 2.709
-     - 1.163
-     - 2.262
+     - 1.079
+     - 1.901
+     - 2.355
+     - 1.107
+     - 2.214
    * - ``fclk``
      - typ
      - 4801
-     - 0.833
-     - 1.256
-     - 1.631
-     - 0.759
-     - 1.436
+     - 0.782
+     - 1.365
+     - 1.689
+     - 0.805
+     - 1.590
    * - ``lclk``
      - typ
      - 1492
-     - 0.872
-     - 1.302
-     - 1.808
-     - 0.758
-     - 1.561
+     - 0.670
+     - 1.207
+     - 1.500
+     - 0.688
+     - 1.412
    * - ``fclk``
      - fast
      - 4801
-     - 0.550
-     - 0.846
-     - 1.160
-     - 0.519
-     - 1.044
+     - 0.529
+     - 0.930
+     - 1.154
+     - 0.546
+     - 1.089
    * - ``lclk``
      - fast
      - 1492
-     - 0.575
-     - 0.874
-     - 1.282
-     - 0.523
-     - 1.138
+     - 0.447
+     - 0.820
+     - 1.041
+     - 0.461
+     - 0.982
    * - ``scan_clk``
      - slow
      - 6293
-     - 1.694
-     - 2.426
-     - 3.027
+     - 1.927
+     - 2.961
+     - 3.567
      - n/a
      - n/a
    * - ``scan_clk``
      - typ
      - 6293
-     - 1.080
-     - 1.564
-     - 2.038
+     - 1.198
+     - 1.869
+     - 2.253
      - n/a
      - n/a
    * - ``scan_clk``
      - fast
      - 6293
-     - 0.735
-     - 1.076
-     - 1.459
+     - 0.805
+     - 1.273
+     - 1.539
      - n/a
      - n/a
 
@@ -571,7 +571,7 @@ named, and they source no other file.
 
 .. begin generated budgets
 
-From run base_full4, flow commit 32c6246 (make views-doc).
+From run release 1.0, commit 570aae4 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -587,170 +587,170 @@ From run base_full4, flow commit 32c6246 (make views-doc).
      - ``ahb_*`` inputs
      - ``fclk``
      - 3.900 / 0.000
-     - 5.972 / 1.874
-     - 5.219 / 1.193
-     - 4.789 / 0.804
+     - 6.160 / 2.044
+     - 5.334 / 1.296
+     - 4.877 / 0.883
    * - func
      - ``fab_*`` inputs
      - ``fclk``
      - 3.500 / 0.000
-     - 5.572 / 1.874
-     - 4.819 / 1.193
-     - 4.389 / 0.804
+     - 5.760 / 2.044
+     - 4.934 / 1.296
+     - 4.477 / 0.883
    * - func
      - ``fclk_rst_n``
      - ``fclk``
      - 3.943 / 0.000
-     - 6.016 / 1.874
-     - 5.262 / 1.193
-     - 4.832 / 0.804
+     - 6.203 / 2.044
+     - 5.377 / 1.296
+     - 4.920 / 0.883
    * - func
      - ``lclk_rst_n``
      - ``lclk``
      - 5.600 / 0.000
-     - 7.763 / 1.956
-     - 6.967 / 1.236
-     - 6.518 / 0.830
+     - 7.596 / 1.805
+     - 6.868 / 1.146
+     - 6.461 / 0.778
    * - func
      - ``link_*`` inputs
      - ``lclk``
      - 4.000 / 0.000
-     - 6.163 / 1.956
-     - 5.367 / 1.236
-     - 4.918 / 0.830
+     - 5.996 / 1.805
+     - 5.268 / 1.146
+     - 4.861 / 0.778
    * - func
      - ``scan_in[3:0]``
      - ``lclk``
      - 5.600 / 0.000
-     - 7.763 / 1.956
-     - 6.967 / 1.236
-     - 6.518 / 0.830
+     - 7.596 / 1.805
+     - 6.868 / 1.146
+     - 6.461 / 0.778
    * - func
      - ``scan_in[7:4]``
      - ``fclk``
      - 3.943 / 0.000
-     - 6.016 / 1.874
-     - 5.262 / 1.193
-     - 4.832 / 0.804
+     - 6.203 / 2.044
+     - 5.377 / 1.296
+     - 4.920 / 0.883
    * - func
      - ``ahb_*`` outputs
      - ``fclk``
      - 3.900 / 0.000
-     - 1.828 / -1.874
-     - 2.581 / -1.193
-     - 3.011 / -0.804
+     - 1.640 / -2.044
+     - 2.466 / -1.296
+     - 2.923 / -0.883
    * - func
      - ``fab_*`` outputs
      - ``fclk``
      - 3.500 / 0.000
-     - 1.428 / -1.874
-     - 2.181 / -1.193
-     - 2.611 / -0.804
+     - 1.240 / -2.044
+     - 2.066 / -1.296
+     - 2.523 / -0.883
    * - func
      - ``link_*`` outputs
      - ``lclk``
      - 4.000 / 0.000
-     - 1.837 / -1.956
-     - 2.633 / -1.236
-     - 3.082 / -0.830
+     - 2.004 / -1.805
+     - 2.732 / -1.146
+     - 3.139 / -0.778
    * - func
      - ``scan_out[3:0]``
      - ``lclk``
      - 5.600 / 0.000
-     - 3.437 / -1.956
-     - 4.233 / -1.236
-     - 4.682 / -0.830
+     - 3.604 / -1.805
+     - 4.332 / -1.146
+     - 4.739 / -0.778
    * - func
      - ``scan_out[7:4]``
      - ``fclk``
      - 3.943 / 0.000
-     - 1.871 / -1.874
-     - 2.625 / -1.193
-     - 3.055 / -0.804
+     - 1.684 / -2.044
+     - 2.510 / -1.296
+     - 2.967 / -0.883
    * - shift
      - ``ahb_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 12.548 / 2.304
-     - 11.643 / 1.486
-     - 11.130 / 1.022
+     - 13.110 / 2.813
+     - 11.964 / 1.775
+     - 11.337 / 1.209
    * - shift
      - ``fab_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 12.548 / 2.304
-     - 11.643 / 1.486
-     - 11.130 / 1.022
+     - 13.110 / 2.813
+     - 11.964 / 1.775
+     - 11.337 / 1.209
    * - shift
      - ``fclk_rst_n``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 12.548 / 2.304
-     - 11.643 / 1.486
-     - 11.130 / 1.022
+     - 13.110 / 2.813
+     - 11.964 / 1.775
+     - 11.337 / 1.209
    * - shift
      - ``lclk_rst_n``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 12.548 / 2.304
-     - 11.643 / 1.486
-     - 11.130 / 1.022
+     - 13.110 / 2.813
+     - 11.964 / 1.775
+     - 11.337 / 1.209
    * - shift
      - ``link_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 12.548 / 2.304
-     - 11.643 / 1.486
-     - 11.130 / 1.022
+     - 13.110 / 2.813
+     - 11.964 / 1.775
+     - 11.337 / 1.209
    * - shift
      - ``scan_en``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 12.548 / 2.304
-     - 11.643 / 1.486
-     - 11.130 / 1.022
+     - 13.110 / 2.813
+     - 11.964 / 1.775
+     - 11.337 / 1.209
    * - shift
      - ``scan_in[7:0]``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 12.548 / 2.304
-     - 11.643 / 1.486
-     - 11.130 / 1.022
+     - 13.110 / 2.813
+     - 11.964 / 1.775
+     - 11.337 / 1.209
    * - shift
      - ``test_mode``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 12.548 / 2.304
-     - 11.643 / 1.486
-     - 11.130 / 1.022
+     - 13.110 / 2.813
+     - 11.964 / 1.775
+     - 11.337 / 1.209
    * - shift
      - ``ahb_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 7.452 / -2.304
-     - 8.357 / -1.486
-     - 8.870 / -1.022
+     - 6.890 / -2.813
+     - 8.036 / -1.775
+     - 8.663 / -1.209
    * - shift
      - ``fab_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 7.452 / -2.304
-     - 8.357 / -1.486
-     - 8.870 / -1.022
+     - 6.890 / -2.813
+     - 8.036 / -1.775
+     - 8.663 / -1.209
    * - shift
      - ``link_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 7.452 / -2.304
-     - 8.357 / -1.486
-     - 8.870 / -1.022
+     - 6.890 / -2.813
+     - 8.036 / -1.775
+     - 8.663 / -1.209
    * - shift
      - ``scan_out[7:0]``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 7.452 / -2.304
-     - 8.357 / -1.486
-     - 8.870 / -1.022
+     - 6.890 / -2.813
+     - 8.036 / -1.775
+     - 8.663 / -1.209
 
 .. end generated budgets
 
@@ -788,7 +788,7 @@ hold margin than the model asks, or time them flat.
 
 .. begin generated arcs
 
-From run base_full4, flow commit 32c6246 (make views-doc).
+From run release 1.0, commit 570aae4 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -802,219 +802,219 @@ From run base_full4, flow commit 32c6246 (make views-doc).
    * - slow
      - ``link_rx_data[60]``
      - setup
-     - 0.523
-     - 0.523
-     - 0.526
+     - 0.190
+     - 0.190
+     - 0.468
    * - slow
      - ``link_rx_data[60]``
      - hold
-     - -0.416
-     - -0.416
-     - 0.042
+     - -0.078
+     - -0.078
+     - 0.091
    * - slow
-     - ``fab_rsp_data[1]``
+     - ``fab_prb_crd``
      - setup
-     - 0.062
-     - 0.062
-     - 0.043
+     - -0.753
+     - -0.753
+     - -0.623
    * - slow
-     - ``fab_rsp_data[1]``
+     - ``fab_prb_crd``
      - hold
-     - 0.087
-     - 0.087
-     - 0.436
+     - 0.866
+     - 0.866
+     - 1.007
    * - slow
      - ``ahb_hwdata[3]``
      - setup
-     - 0.927
-     - 0.927
-     - 0.957
+     - 0.276
+     - 0.276
+     - 0.479
    * - slow
      - ``ahb_hwdata[3]``
      - hold
-     - 0.434
-     - 0.434
-     - 0.777
+     - 0.906
+     - 0.906
+     - 1.068
    * - slow
      - ``link_ready``
      - clock to output, latest
-     - 2.939
-     - 2.939
-     - 3.420
+     - 3.138
+     - 3.139
+     - 3.325
    * - slow
      - ``link_ready``
      - clock to output, earliest
-     - 2.939
-     - 2.914
-     - 3.070
+     - 3.138
+     - 3.135
+     - 3.005
    * - slow
-     - ``fab_req_data[45]``
+     - ``fab_req_data[59]``
      - clock to output, latest
-     - 2.709
-     - 2.709
-     - 3.075
+     - 3.273
+     - 3.273
+     - 3.469
    * - slow
-     - ``fab_req_data[45]``
+     - ``fab_req_data[59]``
      - clock to output, earliest
-     - 2.709
-     - 2.634
-     - 2.710
+     - 3.273
+     - 3.264
+     - 3.130
    * - slow
-     - ``ahb_hrdata[2]``
+     - ``ahb_hrdata[0]``
      - clock to output, latest
-     - 2.580
-     - 2.580
-     - 2.940
+     - 3.046
+     - 3.047
+     - 3.232
    * - slow
-     - ``ahb_hrdata[2]``
+     - ``ahb_hrdata[0]``
      - clock to output, earliest
-     - 2.580
-     - 2.553
-     - 2.634
+     - 3.046
+     - 3.024
+     - 2.902
    * - typ
      - ``link_rx_data[60]``
      - setup
-     - 0.177
-     - 0.177
-     - 0.209
+     - 0.028
+     - 0.028
+     - 0.196
    * - typ
      - ``link_rx_data[60]``
      - hold
-     - -0.108
-     - -0.108
-     - 0.146
+     - 0.041
+     - 0.041
+     - 0.151
    * - typ
-     - ``fab_rsp_data[1]``
+     - ``fab_prb_crd``
      - setup
-     - -0.030
-     - -0.030
-     - -0.024
+     - -0.501
+     - -0.501
+     - -0.419
    * - typ
-     - ``fab_rsp_data[1]``
+     - ``fab_prb_crd``
      - hold
-     - 0.117
-     - 0.117
-     - 0.320
+     - 0.570
+     - 0.570
+     - 0.658
    * - typ
      - ``ahb_hwdata[3]``
      - setup
+     - 0.116
+     - 0.116
+     - 0.240
+   * - typ
+     - ``ahb_hwdata[3]``
+     - hold
+     - 0.619
+     - 0.619
+     - 0.720
+   * - typ
+     - ``link_ready``
+     - clock to output, latest
+     - 1.978
+     - 1.978
+     - 2.094
+   * - typ
+     - ``link_ready``
+     - clock to output, earliest
+     - 1.978
+     - 1.968
+     - 1.885
+   * - typ
+     - ``fab_req_data[59]``
+     - clock to output, latest
+     - 2.040
+     - 2.041
+     - 2.162
+   * - typ
+     - ``fab_req_data[59]``
+     - clock to output, earliest
+     - 2.040
+     - 2.038
+     - 1.954
+   * - typ
+     - ``ahb_hrdata[0]``
+     - clock to output, latest
+     - 1.931
+     - 1.932
+     - 2.048
+   * - typ
+     - ``ahb_hrdata[0]``
+     - clock to output, earliest
+     - 1.931
+     - 1.919
+     - 1.841
+   * - fast
+     - ``link_rx_data[60]``
+     - setup
+     - -0.047
+     - -0.047
+     - 0.061
+   * - fast
+     - ``link_rx_data[60]``
+     - hold
+     - 0.091
+     - 0.091
+     - 0.168
+   * - fast
+     - ``fab_prb_crd``
+     - setup
+     - -0.369
+     - -0.369
+     - -0.314
+   * - fast
+     - ``fab_prb_crd``
+     - hold
+     - 0.407
+     - 0.407
+     - 0.467
+   * - fast
+     - ``ahb_hwdata[3]``
+     - setup
+     - 0.005
+     - 0.005
+     - 0.085
+   * - fast
+     - ``ahb_hwdata[3]``
+     - hold
      - 0.452
      - 0.452
-     - 0.485
-   * - typ
-     - ``ahb_hwdata[3]``
-     - hold
-     - 0.339
-     - 0.339
-     - 0.535
-   * - typ
-     - ``link_ready``
-     - clock to output, latest
-     - 1.873
-     - 1.873
-     - 2.135
-   * - typ
-     - ``link_ready``
-     - clock to output, earliest
-     - 1.873
-     - 1.864
-     - 1.923
-   * - typ
-     - ``fab_req_data[45]``
-     - clock to output, latest
-     - 1.692
-     - 1.692
-     - 1.901
-   * - typ
-     - ``fab_req_data[45]``
-     - clock to output, earliest
-     - 1.692
-     - 1.640
-     - 1.670
-   * - typ
-     - ``ahb_hrdata[2]``
-     - clock to output, latest
-     - 1.652
-     - 1.652
-     - 1.858
-   * - typ
-     - ``ahb_hrdata[2]``
-     - clock to output, earliest
-     - 1.652
-     - 1.633
-     - 1.664
-   * - fast
-     - ``link_rx_data[60]``
-     - setup
-     - 0.013
-     - 0.013
-     - 0.051
-   * - fast
-     - ``link_rx_data[60]``
-     - hold
-     - 0.025
-     - 0.025
-     - 0.175
-   * - fast
-     - ``fab_rsp_data[1]``
-     - setup
-     - -0.075
-     - -0.075
-     - -0.053
-   * - fast
-     - ``fab_rsp_data[1]``
-     - hold
-     - 0.114
-     - 0.114
-     - 0.235
-   * - fast
-     - ``ahb_hwdata[3]``
-     - setup
-     - 0.202
-     - 0.202
-     - 0.237
-   * - fast
-     - ``ahb_hwdata[3]``
-     - hold
-     - 0.268
-     - 0.268
-     - 0.382
+     - 0.519
    * - fast
      - ``link_ready``
      - clock to output, latest
-     - 1.273
-     - 1.273
-     - 1.424
+     - 1.328
+     - 1.328
+     - 1.405
    * - fast
      - ``link_ready``
      - clock to output, earliest
-     - 1.273
-     - 1.267
-     - 1.282
+     - 1.328
+     - 1.323
+     - 1.266
    * - fast
-     - ``fab_req_data[45]``
+     - ``fab_req_data[59]``
      - clock to output, latest
-     - 1.122
-     - 1.122
-     - 1.242
+     - 1.368
+     - 1.368
+     - 1.447
    * - fast
-     - ``fab_req_data[45]``
+     - ``fab_req_data[59]``
      - clock to output, earliest
-     - 1.122
-     - 1.097
-     - 1.100
+     - 1.368
+     - 1.366
+     - 1.307
    * - fast
-     - ``ahb_hrdata[2]``
+     - ``ahb_hrdata[0]``
      - clock to output, latest
-     - 1.112
-     - 1.112
-     - 1.232
+     - 1.302
+     - 1.303
+     - 1.379
    * - fast
-     - ``ahb_hrdata[2]``
+     - ``ahb_hrdata[0]``
      - clock to output, earliest
-     - 1.112
-     - 1.102
-     - 1.104
+     - 1.302
+     - 1.293
+     - 1.238
 
 .. end generated arcs
 
@@ -1027,7 +1027,7 @@ between the SRAM macros. The chip's TopMetal2 straps cross the stripes east-west
 
 .. begin generated supply
 
-From run base_full4, flow commit 32c6246 (make views-doc).
+From run release 1.0, commit 570aae4 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1043,13 +1043,13 @@ From run base_full4, flow commit 32c6246 (make views-doc).
      - 27
      - 29.68
      - 75.60
-     - 6
+     - 2
    * - VSS
      - TopMetal1
      - 27
      - 23.68
      - 75.60
-     - 6
+     - 2
 
 .. end generated supply
 
@@ -1060,9 +1060,9 @@ adds to it and must be budgeted by the chip. The current is that of the testbenc
 
 .. begin generated power
 
-From run base_full4, flow commit 32c6246 (make views-doc).
+From run release 1.0, commit 570aae4 (make views-doc).
 
-The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 54.26 mW at 1.20 V.
+The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 55.01 mW at 1.20 V.
 
 .. list-table::
    :header-rows: 1
@@ -1071,11 +1071,11 @@ The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 54.26 mW
      - current (mA)
      - static drop
    * - VDD
-     - 45.2
-     - 1.54 mV (0.129%)
+     - 45.8
+     - 1.31 mV (0.109%)
    * - VSS
-     - 45.2
-     - 1.80 mV (0.150%)
+     - 45.8
+     - 1.18 mV (0.098%)
 
 .. end generated power
 
@@ -1151,7 +1151,7 @@ shift simulation (``make scan-shift-sim``) flushes a pattern through each chain 
 
 .. begin generated scan
 
-From run base_full4, flow commit 32c6246 (make views-doc).
+From run release 1.0, commit 570aae4 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1170,24 +1170,24 @@ From run base_full4, flow commit 32c6246 (make views-doc).
      - ``lclk``
      - 371
      - no
-     - ``u_posted_cmd_fifo.g_entry[6].word[3]$_DFF_P_``
-     - ``u_release_fifo.read_gray[2]$_DFF_PN0_``
+     - ``u_posted_cmd_fifo.g_entry[3].word[3]$_DFF_P_``
+     - ``u_posted_cmd_fifo.g_entry[3].word[14]$_DFF_P_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``lclk``
      - 371
      - no
-     - ``u_nonposted_cmd_fifo.g_entry[5].word[4]$_DFF_P_``
-     - ``u_nonposted_cmd_fifo.g_entry[6].word[28]$_DFF_P_``
+     - ``u_nonposted_cmd_fifo.g_entry[5].word[3]$_DFF_P_``
+     - ``u_overflow_count.source_gray[0]$_DFF_PN0_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``lclk``
      - 371
      - no
-     - ``u_link_ingress.rx_data[39]$_DFF_PN0_``
-     - ``u_nonposted_cmd_fifo.g_entry[4].word[21]$_DFF_P_``
+     - ``u_link_ingress.rx_data[34]$_DFF_PN0_``
+     - ``u_link_poison_count.source_gray[1]$_DFF_PN0_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
@@ -1195,39 +1195,39 @@ From run base_full4, flow commit 32c6246 (make views-doc).
      - 370
      - no
      - ``u_link_ingress.rx_data[25]$_DFF_PN0_``
-     - ``u_link_egress.buffer_word[79]$_DFF_PN0_``
+     - ``u_link_egress.link_tx_data[47]$_DFF_PN0_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``fclk``
      - 1198
      - no
-     - ``u_request_gen.posted_word[0]$_DFF_PN0_``
-     - ``u_request_gen.tag_write_data[45]$_DFF_PN0_``
+     - ``u_request_gen.posted_word[3]$_DFF_PN0_``
+     - ``u_request_gen.posted_word[19]$_DFF_PN0_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``fclk``
      - 1198
      - no
-     - ``u_ordering_unit.posted_head_addr[3]$_DFF_PN0_``
-     - ``u_probe_collector.buffer_data[16]$_DFF_PN0_``
+     - ``u_ordering_unit.posted_head_addr[2]$_DFF_PN0_``
+     - ``u_posted_read_ptr.source_count[6]$_DFF_PN0_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``fclk``
      - 1198
      - no
-     - ``u_ordering_unit.np_pop_data[9]$_DFFE_PN0P_``
-     - ``u_ordering_unit.g_posted[2].payload[1]$_DFF_P_``
+     - ``u_ordering_unit.np_pop_data[12]$_DFFE_PN0P_``
+     - ``u_ordering_unit.np_depend[124]$_DFF_PN0_``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``fclk``
      - 1197
      - no
-     - ``u_ordering_unit.g_nonposted[4].payload[9]$_DFF_P_``
-     - ``u_ordering_unit.g_nonposted[6].payload[0]$_DFF_P_``
+     - ``u_ordering_unit.g_nonposted[1].payload[12]$_DFF_P_``
+     - ``u_ordering_unit.g_nonposted[1].payload[16]$_DFF_P_``
 
 .. end generated scan
 
@@ -1237,4 +1237,13 @@ Scan patterns must hold ``fclk_rst_n`` and ``lclk_rst_n`` high while shifting. I
 Not signed off
 --------------
 
-The items still open in the block's sign-off are listed here before the release.
+The release 1.0 run (commit 570aae4, runs/release_1_0.rst) is not signed off. The sign-off command fails on one
+item, and the project's skew check on two:
+
+- Four register clock pins are over the 150 ps slew limit at the typical corner (worst 196.5 ps at
+  ``u_link_egress.buffer_word[66]``). Their timing is signed off at every corner; the slew limit is a quality bar
+  of the tree.
+- Clock skew at the slow corner is 0.712 ns on fclk and 0.658 ns on lclk against 0.6 ns. It is met at typical
+  and fast. Port budgets count from each domain's mean arrival, and every port register is within 0.485 ns of it.
+- Four scheduled SRAM clock offsets arrive 152 to 245 ps later than their intent at slow (tolerance 150 ps). Setup
+  and hold at those SRAM pins are met at every corner.

@@ -107,3 +107,12 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 0 router markers, 0 in the kit's deck
      - 763,146
+   * - release 1.0 (``runs/release_1_0.rst``)
+     - d2d3045
+     - GDS, whole sign-off run on a clean clone of 570aae4
+     - +0.203 signed off
+     - 0
+     - +0.054 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 767,894

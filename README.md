@@ -7,39 +7,47 @@ writes, reads and probes, collects probe responses with dirty data, and returns 
 to the link. Registers are on an AHB-Lite port on the north edge. The block is one flat level with ten SRAM macros
 (three 256x80 two-port buffers and a 64x64 tag table), full scan in eight chains and clock gating.
 
-![routed layout of run r6](runs/route.png)
+![routed layout of release 1.0](runs/route.png)
 
-**It is not signed off.** The latest whole `signoff run` is on run r6 (flow of commit 5929000, RTL frozen at
-d2d3045, `build/signoff/issoire_iocb`, runs/r6.rst). Every sign-off check passes on it except the port-register
-window of `clocks` at the slow corner (fclk 0.705 ns, lclk 0.531 ns, against 0.5 ns). The tree settings that
-caused it are changed in the flow from commit e4ee678 on; a routed run with them has not yet been signed off.
+**It is not signed off.** Release 1.0 is the flow of commit 570aae4 (RTL frozen at d2d3045), built and judged by
+one `make signoff` on a clean clone (runs/release_1_0.rst). The sign-off command passed 28 checks and failed one:
+four of 6274 clock pins are over the 150 ps slew limit at the typical corner (worst 196.5 ps). The project's skew
+check fails at the slow corner only. Both stand in signoff/pending with their causes and the attempts made.
 
 ## Targets and results
 
-Figures name the run that gave them; runs are recorded in runs/ (runs/README.rst).
+Figures are from the release 1.0 run unless noted; runs are recorded in runs/ (runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| posted-write interval | at most 9.0 lclk cycles | 9.0 | r6, sign-off bench |
-| posted-write latency | at most 15 fclk cycles | 8.78 | r6, sign-off bench |
-| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | r6, sign-off bench |
-| collector stalls, back to back on one tag | 0 | 0 | r6, sign-off bench |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: clocks (clock-pin slew at typical) only | release 1.0 |
+| posted-write interval | at most 9.0 lclk cycles | 9.0 | sign-off bench |
+| posted-write latency | at most 15 fclk cycles | 8.78 | sign-off bench |
+| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | sign-off bench |
+| collector stalls, back to back on one tag | 0 | 0 | sign-off bench |
 | standard cells at RTL freeze | about 31,000 (estimate) | 20,150 logic cells (21,871 with buffers and ties) at `POSTED_DEPTH` 24 | d2d3045, `make synth` |
-| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | r6 |
-| mutants | sign-off's bars | 29 of 30 (all), 19 of 20 (control) | r6 |
-| starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 61.3% routed | r6, `make utilization-em` |
-| setup, signed off | 0 | +0.230 ns func slow; met at every corner in both modes | r6 |
-| hold, signed off | 0 | +0.062 ns (shift, fast); +0.100 ns func fast | r6 |
-| port registers within the clock window | 0.5 ns of the mean | fclk 0.705 ns, lclk 0.531 ns at slow; met at typical and fast | r6 |
-| clock-pin slew at typical | 150 ps | 110.7 ps | r6 |
-| insertion delay | fclk 3.0 ns, lclk 2.7 ns | 2.809 / 2.897 ns at slow | r6, doc/skew_schedule.rst |
-| skew within a domain | 0.6 ns | fclk 0.884 ns, lclk 0.720 ns at slow; met at typical and fast | r6, doc/skew_schedule.rst |
-| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 15 of 19 within; four 163 to 275 ps late at slow | r6, doc/skew_schedule.rst |
-| hold buffers | under 8% of cell area | 1.92% (898 cells) | r6, `make hold-share` |
-| IR drop | 3% per rail | 0.10% | r6 |
-| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | r6 |
-| power on the workload | | 52.8 mW | r6 |
-| scan shift, four-state reset | pass | 8 chains, 6274 flops; pass | r6 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | release 1.0 |
+| mutants | sign-off's bars | 29 of 30 (all), 19 of 20 (control) | release 1.0 |
+| starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 61.5% routed | release 1.0 |
+| setup, func, slow / typical / fast | 0 | +0.203 / +1.268 / +1.880 ns; shift met | release 1.0 |
+| hold | 0 | +0.089 ns func fast, +0.054 ns shift fast | release 1.0 |
+| port registers within the clock window | 0.5 ns of the mean | 0.485 ns at slow | release 1.0 |
+| clock-pin slew at typical | 150 ps | 196.5 ps, 4 of 6274 pins over | release 1.0 |
+| insertion delay at slow | fclk 3.0 ns, lclk 2.7 ns | 2.536 / 2.242 ns | release 1.0, doc/skew_schedule.rst |
+| skew within a domain | 0.6 ns | 0.712 / 0.658 ns at slow; 0.456 / 0.425 ns typical; 0.313 / 0.307 ns fast | release 1.0, doc/skew_schedule.rst |
+| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 9 of 13 within at slow; four 152 to 245 ps late; six pins need none | release 1.0, doc/skew_schedule.rst |
+| hold buffers | under 8% of cell area | 2.73% (1288 cells) | release 1.0, doc/skew_schedule.rst |
+| IR drop | 3% per rail | 0.11% | release 1.0 |
+| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | release 1.0 |
+| power on the workload | | 55.0 mW | release 1.0 |
+| scan shift, four-state reset | pass | 8 chains, 6274 flops; pass | release 1.0 |
+
+## Release 1.0
+
+Commit 570aae4 is release 1.0: its flow was run once by `make signoff SIGNOFF_ARGS=--record` on a clean clone, in
+65 minutes, with the figures above. The commit tagged `v1.0` adds only the recorded figures, the pending rows, the
+documents and comments; no flow input differs from 570aae4. `make views` builds the hand-off views from the same
+database (doc/integration.rst).
 
 ## What is closed
 
@@ -54,18 +62,18 @@ Figures name the run that gave them; runs are recorded in runs/ (runs/README.rst
   at every listed endpoint (runs/rc_correlation.rst).
 - The routed-design repair reroutes only the nets it changed and keeps the router's minimum-area patches across
   extraction; routing and the kit's DRC deck are clean (runs/post_route_repair.rst).
+- Clock trees: the test clock muxes are fixed at their ports, and every port register lies in its window at every
+  corner (runs/r6.rst, runs/release_1_0.rst).
 - Hand-off views by `make views`, each read back by its own check (doc/integration.rst).
-- Own checks on r6: scan shift, four-state reset, hold-buffer share and current density pass.
 
 ## What is open
 
-- The port-register window and the own skew check at the slow corner on r6, both from the tree stage
-  (runs/r6.rst): the tree builder moved the test clock muxes to the middle of the die, and its macro-aware mode
-  hung channel registers on leaves 800 um away. The flow now fixes the muxes at their ports and runs the plain
-  builder; at the tree stage that puts port registers within 348 / 177 ps of the means at slow (estimated
-  parasitics).
-- Four scheduled offsets came out 163 to 275 ps later than their intent on routed wires, while the taps were tuned
-  within 89 ps on placement estimates.
+Both items are in signoff/pending.
+
+- Four clock pins over 150 ps at typical (worst 196.5 ps), on leaf wires that detour round a macro row. Three tree
+  settings were tried (runs/r6.rst); a repair of the routed clock nets is not yet built.
+- The skew check at the slow corner: 0.712 / 0.658 ns against 0.6 ns, and four offsets 152 to 245 ps late. The
+  offset taps are tuned on placement estimates, and routed repeater chains come out slower.
 
 ## Tools
 
