@@ -45,7 +45,8 @@ Figures are from the release 1.0 run unless noted; runs are recorded in runs/ (r
 ## Release 1.0
 
 Commit 570aae4 is release 1.0: its flow was run once by `make signoff SIGNOFF_ARGS=--record` on a clean clone, in
-65 minutes, with the figures above. The commit tagged `v1.0` adds only the recorded figures, the pending rows, the
+65 minutes, with the figures above. The commit tagged `v1.0` adds only the recorded figures, the pending rows, a relative path in the skew
+report and the
 documents and comments; no flow input differs from 570aae4. `make views` builds the hand-off views from the same
 database (doc/integration.rst).
 
