@@ -164,16 +164,55 @@ data credits are returned up to 8 of each in normal traffic, and once 260 at a t
 maximum. The reserved command kinds name no
 channel, so the testbench spends a posted command credit on each and checks the credits again after a link reset.
 
-Two mutants cannot be reached from the ports in functional operation, and we keep no test for them.
+Mutant survivors
+----------------
 
-- A lost reset on the second stage of the link-side corrected-error synchronizer (``u_link_corrected_count``). The
-  ``fclk`` reset synchronizer keeps the first stage, and every register that reads the second, in reset from the
-  fall of ``fclk_rst_n`` until two ``fclk`` edges after its rise. The second stage takes the first stage's 0 at the
-  first edge in that time, however short the hub reset, so ``ERR_CORRECTED`` reads 0 from the first access after
-  it. Only ``test_mode``, which hands the port reset straight to the registers, would show the difference, and test
-  mode carries no traffic.
-- An ``order_index`` entry of the ordering unit written in a cycle without an enqueue. The entry written is the one
-  at ``order_write``, which holds a queued write only when all ``POSTED_DEPTH`` entries are queued and unsent. That
-  write is then the head, whose index ``head_index`` already holds, and the entry is written again by the next
-  enqueue before it is read. Otherwise the entry is free. The change therefore reaches the posted head fields only
-  while the head is not valid, and ``request_gen`` reads them only when it sends the head.
+Sign-off draws 30 mutants over all modules and 20 more in control logic. With the default draw the testbench catches
+29 of the 30 and 19 of the 20, and survivors 13 and 98 remain. Sign-off sets mutant 17 aside and draws another only
+when its own analysis of 17 finishes within its time limit, and that analysis takes most of the limit. On a busy
+machine it runs out, 17 stays a survivor, and the first figure is 28 of 30. None of the three changes what the ports
+show in functional operation, and we keep no test for them.
+
+- Survivor 13 is a lost reset on the second stage of the link-side corrected-error synchronizer
+  (``u_link_corrected_count``). The ``fclk`` reset synchronizer keeps the first stage, and every register that reads
+  the second, in reset from the fall of ``fclk_rst_n`` until two ``fclk`` edges after its rise. The second stage
+  takes the first stage's 0 at the first edge in that time, however short the hub reset, so ``ERR_CORRECTED`` reads
+  0 from the first access after it. Only ``test_mode``, which hands the port reset straight to the registers, would
+  show the difference, and test mode carries no traffic.
+- Mutant 17 holds the non-posted command crossing's term of ``fabric_side_zero`` at 1. The ``lclk`` side reads
+  ``fabric_side_zero`` only to leave ``LINK_CLEARED`` for ``LINK_RUN``, and it enters ``LINK_CLEARED`` only on the
+  synchronized ``flush_ack``. The ``fclk`` side raises ``flush_ack`` at the same edge at which its clear sets the
+  crossing's read pointer to 0. It pops no command again until it is back in ``FABRIC_NORMAL``, which needs
+  ``link_active`` and so comes after ``LINK_RUN``. The read pointer and ``flush_ack`` reach ``lclk`` through
+  two-flop synchronizers under the same reset, so the synchronized pointer already reads 0 when the synchronized
+  ``flush_ack`` is first seen, and it stays 0 until the ``lclk`` side has left ``LINK_CLEARED``. This holds for any
+  ratio of the two clocks and however many commands the crossing held at the reset. The term is therefore 1
+  whenever it is read, and the mutant is equivalent. The posted crossing's term is cleared at the same edge and
+  is in the same position.
+
+  The ``link_reset`` run already makes one link reset while the non-posted crossing holds commands that the posted one
+  does not, with the crossing's read pointer away from 0. We also simulated 600 further link resets at random points
+  of mostly non-posted traffic (four seeds), 247 of them with commands left in the non-posted crossing and none in the
+  posted one. A monitor inside the block found ``fabric_side_zero`` at 1 in every cycle of ``LINK_CLEARED``, and every
+  output was the same at every edge of its clock with and without the mutant. That simulation is not kept, because the
+  testbench may not look inside the block.
+
+- Survivor 98 writes an ``order_index`` entry of the ordering unit in a cycle without an enqueue. The entry written
+  is the one at ``order_write``, which holds a queued write only when all ``POSTED_DEPTH`` entries are queued and
+  unsent. That write is then the head, whose index ``head_index`` already holds, and the entry is written again by
+  the next enqueue before it is read. Otherwise the entry is free. The change therefore reaches the posted head
+  fields only while the head is not valid, and ``request_gen`` reads them only when it sends the head.
+
+Equivalence with the RTL
+------------------------
+
+Sign-off's ``rtl`` check proves 22,130 of its 22,134 compare points between the final netlist and the RTL. The four
+left are the next states of ``u_ordering_unit.posted_in_use[1]`` to ``posted_in_use[4]``. They are not proved, and
+rest on 64 random runs of 20,000 cycles, which found no difference. Synthesis kept these registers one to one, under
+their RTL names, and their clock and reset are proved. What it changed is their next-state logic, the count of set
+bits among the 24 ``posted_valid`` flops. The RTL adds the bits one at a time in a loop. Yosys merges that chain of
+additions into one multi-operand add and builds it as a tree of full adders, and ABC then maps the tree into 116 cells
+in the final netlist, 34 of them XOR or XNOR, on paths 15 to 20 cells deep. To prove bits 1 to 4, the check has to
+show that two differently built 24-input adders give the same carries, and its solver stops at its effort limit. Bit 0
+is the parity of the 24 bits, an XOR tree in both forms, and is proved. ``posted_in_use`` drives only the
+``POSTED_IN_USE`` field of ``STATUS``.
