@@ -13,7 +13,7 @@ FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
   $(if $(FLOW_RTL),VERILOG_FILES="$(FLOW_RTL)")
 
-.PHONY: synth floorplan place cts route final flow-check flow-clean
+.PHONY: synth floorplan place cts route final flow-check flow-clean route-picture density-map
 
 synth:
 	$(FLOW_MAKE) synth
@@ -49,9 +49,22 @@ power-sources:
 	IOCB_DB=$(FLOW_RESULTS)/3_place.odb IOCB_SOURCES=$(FLOW_WORK)/power_sources.toml \
 	  openroad -exit -no_splash $(IOCB_FLOW_ROOT)/flow/power_sources.tcl
 
-# Routed layout picture, runs/route.png
+# LAYOUT PICTURES
+# The routed database without its power grid (macros, halos, cells, clock
+# wires) and its standard-cell area per 20 um bin.
 PYTHON_EXE ?= /opt/eda/bin/python
-route-picture:
-	IMAGE_SOURCE=$(FLOW_RESULTS)/6_final.gds IMAGE_FILE=$(IOCB_FLOW_ROOT)/runs/route.png \
-	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_WIDTH=900 \
-	  IMAGE_SHOWN="Metal4 Metal5 TopMetal1 prBoundary" $(PYTHON_EXE) $(IOCB_FLOW_ROOT)/flow/layout_image.py
+IMAGE_DB = $(FLOW_RESULTS)/6_final.odb
+IMAGE_DIR = $(IOCB_FLOW_ROOT)/runs
+IMAGE_WORK = $(FLOW_WORK)/images
+IMAGE_DUMP = mkdir -p $(IMAGE_WORK) && IMAGE_DB=$(IMAGE_DB) IMAGE_BOXES=$(IMAGE_WORK)/$@.txt \
+  openroad -exit -no_splash $(IOCB_FLOW_ROOT)/flow/place_dump.tcl
+
+route-picture: $(IMAGE_DB)
+	$(IMAGE_DUMP)
+	IMAGE_BOXES=$(IMAGE_WORK)/$@.txt IMAGE_STYLE=route IMAGE_FILE=$(IMAGE_DIR)/route.png \
+	  $(PYTHON_EXE) $(IOCB_FLOW_ROOT)/flow/place_image.py
+
+density-map: $(IMAGE_DB)
+	$(IMAGE_DUMP)
+	IMAGE_BOXES=$(IMAGE_WORK)/$@.txt IMAGE_STYLE=density IMAGE_FILE=$(IMAGE_DIR)/density.png \
+	  $(PYTHON_EXE) $(IOCB_FLOW_ROOT)/flow/place_image.py
