@@ -21,8 +21,14 @@ if {[llength $rc_lines] < 7} {
 # flow's own extraction take the LEF's figures instead.
 set via_ohms {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3}
 
+# A session with one corner has a single scene named default, which takes the
+# scale of the corner named in IOCB_RC_CORNER.
 foreach name [sta::scenes] {
-  set scale [expr {[dict exists $::iocb_cap_scale $name] ? [dict get $::iocb_cap_scale $name] : 1.0}]
+  set scaled $name
+  if {![dict exists $::iocb_cap_scale $name] && [info exists ::env(IOCB_RC_CORNER)]} {
+    set scaled $::env(IOCB_RC_CORNER)
+  }
+  set scale [expr {[dict exists $::iocb_cap_scale $scaled] ? [dict get $::iocb_cap_scale $scaled] : 1.0}]
   foreach line $rc_lines {
     if {[regexp -- {-via\s} $line]} continue
     regsub -- {-capacitance\s+(\S+)} $line "-capacitance \[expr {\\1 * $scale}\]" line

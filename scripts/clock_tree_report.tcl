@@ -4,6 +4,10 @@ set corner $::env(CLOCK_TREE_CORNER)
 set report_path $::env(CLOCK_TREE_REPORT)
 set pins_path [expr {[info exists ::env(CLOCK_TREE_PINS)] ? $::env(CLOCK_TREE_PINS) : ""}]
 set spef [expr {[info exists ::env(CLOCK_TREE_SPEF)] ? $::env(CLOCK_TREE_SPEF) : ""}]
+set route [expr {[info exists ::env(CLOCK_TREE_ROUTE)] ? $::env(CLOCK_TREE_ROUTE) : "placement"}]
+if {$route ni {placement global}} {
+  error "CLOCK_TREE_ROUTE is '$route', not placement or global"
+}
 set sdc [expr {[info exists ::env(CLOCK_TREE_SDC)] ? $::env(CLOCK_TREE_SDC) : "$root/constraints/issoire_iocb_func.sdc"}]
 set slew_limit_ps 150.0 ;# clock pins, typical corner
 set_thread_count 4
@@ -43,9 +47,22 @@ if {$spef ne ""} {
   if {![info exists ::env(PLATFORM_DIR)]} {
     set ::env(PLATFORM_DIR) $platform
   }
+  set ::env(IOCB_RC_CORNER) $corner
   source $root/flow/set_rc.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from the placement"
+  if {$route eq "global"} {
+    foreach {name value} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+      if {![info exists ::env($name)]} {
+        set ::env($name) $value
+      }
+    }
+    source $root/flow/fastroute.tcl
+    global_route
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global routing"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement"
+  }
 }
 set ::clock_tree_built 1
 source $sdc
@@ -53,6 +70,8 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 if {$spef ne ""} {
   read_spef $spef
+} elseif {$route eq "global"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -177,7 +196,7 @@ proc count_over {values limit} {
 # Every net from the test clock mux down through buffers and clock gates.
 # Levels count the buffers and gates above a pin. A buffer or inverter whose
 # output drives nothing is a dummy load of the tree builder, not a level.
-set sinks {}          ;# pin -> clock kind level gates iterm net
+set sinks {}          ;# pin -> clock kind level gates iterm net path
 set net_info {}       ;# net name -> clock driver loaded_buffers registers loads
 set buffer_count {}   ;# clock master -> count
 set dummy_count {}    ;# clock master -> count
@@ -188,10 +207,10 @@ foreach clock {fclk lclk} {
   if {$mux eq "NULL"} {
     error "no clock mux u_${clock}_mux.u_cell"
   }
-  set queue [list [list [output_net $mux] 0 0]]
+  set queue [list [list [output_net $mux] 0 0 {}]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net level gates
+    lassign $entry net level gates path
     set loaded_buffers {}
     set registers {}
     set loads [loads_of $net]
@@ -200,10 +219,11 @@ foreach clock {fclk lclk} {
       set master [$inst getMaster]
       set master_name [$master getName]
       if {[$master isBlock]} {
-        dict set sinks [sta_name $iterm] [list $clock macro $level $gates $iterm $net]
+        dict set sinks [sta_name $iterm] [list $clock macro $level $gates $iterm $net $path]
       } elseif {[string match *lgcp* $master_name]} {
-        dict set sinks [sta_name $iterm] [list $clock gate $level $gates $iterm $net]
-        lappend queue [list [output_net $inst] [expr {$level + 1}] [expr {$gates + 1}]]
+        dict set sinks [sta_name $iterm] [list $clock gate $level $gates $iterm $net $path]
+        lappend queue [list [output_net $inst] [expr {$level + 1}] [expr {$gates + 1}] \
+          [concat $path [list $master_name]]]
       } elseif {[is_buffer $master]} {
         set out [output_net $inst]
         if {$out eq "" || ![llength [loads_of $out]]} {
@@ -213,9 +233,9 @@ foreach clock {fclk lclk} {
         dict incr buffer_count [list $clock $master_name]
         dict incr origin_count [list $clock [origin [$inst getName]]]
         lappend loaded_buffers [$inst getName]
-        lappend queue [list $out [expr {$level + 1}] $gates]
+        lappend queue [list $out [expr {$level + 1}] $gates [concat $path [list $master_name]]]
       } elseif {[get_property [sta_pin $iterm] is_register_clock]} {
-        dict set sinks [sta_name $iterm] [list $clock register $level $gates $iterm $net]
+        dict set sinks [sta_name $iterm] [list $clock register $level $gates $iterm $net $path]
         lappend registers $iterm
       } elseif {[has_output $inst]} {
         lappend other_loads [list $clock [sta_name $iterm] $master_name]
@@ -562,14 +582,22 @@ close $out
 # PIN TABLE
 if {$pins_path ne ""} {
   set pins_file [open $pins_path w]
-  puts $pins_file "pin,clock,kind,level,gates,slew_ps,arrival_ns,net,driver,from_driver_um,trunk"
+  puts $pins_file "pin,clock,kind,level,gates,slew_ps,arrival_ns,net,driver,from_driver_um,trunk,net_um,path"
+  set net_um {}
   dict for {name sink} $sinks {
-    lassign $sink clock kind level gates iterm net
+    set net [lindex $sink 5]
+    if {![dict exists $net_um [$net getName]]} {
+      dict set net_um [$net getName] [wire_um $net]
+    }
+  }
+  dict for {name sink} $sinks {
+    lassign $sink clock kind level gates iterm net path
     lassign [dict get $pin_figures $name] slew time
     set driver [driver_of $net]
     puts $pins_file [join [list $name $clock $kind $level $gates [format %.1f $slew] [ns $time] \
       [string map {\\ {}} [$net getName]] [string map {\\ {}} [[$driver getInst] getName]] \
-      [format %.1f [distance_um $driver $iterm]] [dict exists $on_trunk $name]] ,]
+      [format %.1f [distance_um $driver $iterm]] [dict exists $on_trunk $name] \
+      [format %.1f [dict get $net_um [$net getName]]] [join [lmap master $path {string map {sg13g2_ {}} $master}] >]] ,]
   }
   close $pins_file
 }
