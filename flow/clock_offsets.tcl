@@ -28,12 +28,25 @@ proc ::iocb_arrival {pin_name clock} {
 }
 set ::iocb_tap_corner $tap_corner
 
-proc ::iocb_distance {x1 y1 x2 y2} {
-  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+# PARASITICS
+# The taps are first chosen on placement estimates after the tree is built,
+# and chosen again on global routes before the routing stage, where the
+# wires round the macro rows are known.
+if {![info exists ::iocb_offset_route]} {
+  set ::iocb_offset_route placement
+}
+proc ::iocb_offset_estimate {} {
+  if {$::iocb_offset_route eq "global"} {
+    ::iocb_global_estimate
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
+source [file join $::env(IOCB_FLOW_DIR) clock_paths.tcl]
+
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+::iocb_offset_estimate
 
 # TREE NODES
 # Every net of a register tree from its mux down through the tree's buffers,
@@ -61,8 +74,10 @@ proc tree_nodes {root clock} {
         }
       }
     }
-    # The mux is too weak to drive more than the tree's own root buffer.
-    if {$driver eq "" || $net eq $root} {
+    # The mux is too weak to drive more than the tree's own root buffer, and
+    # the pads and local buffers of the balanced tree are too weak for a tap.
+    if {$driver eq "" || $net eq $root
+        || [regexp {^(clock_pad|clock_local|clock_leaf|macro_clock)_} [[$driver getInst] getName]]} {
       continue
     }
     lassign [$driver getAvgXY] - x y
@@ -73,11 +88,22 @@ proc tree_nodes {root clock} {
 }
 
 # MEANS
-set means {}
-foreach clock {fclk lclk} {
-  lassign [::clock_arrival::measure $clock] - - corner_means
-  dict set means $clock [dict get $corner_means $tap_corner]
+# Register means of both domains at the tap corner, from one pass over the
+# registers.
+proc ::iocb_means {} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $::iocb_tap_corner]
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
 }
+
+set means {}
+set means [::iocb_means]
 
 # HANG THE MACRO CLOCK PINS
 # Each pin gets a buffer of its own just outside the macro's halo, in the
@@ -85,68 +111,143 @@ foreach clock {fclk lclk} {
 # domain's tree that brings the pin closest to its scheduled arrival, through
 # repeaters every 300 um when the node is far. Taps are chosen again from the
 # measured delay until the error settles.
-set index 0
+
+# The chains of an earlier pass are found by name, with their clock from the
+# mux that they lead back to.
+proc ::iocb_chain_clock {inst} {
+  while {1} {
+    set input [::iocb_clock_input_pin $inst]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^u_(fclk|lclk)_mux\.u_cell$} [$driver getName] -> clock]} {
+      return $clock
+    }
+    set inst $driver
+  }
+}
+
+proc ::iocb_clock_input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
 set hangs {}
-foreach entry $::iocb_macro_clock_pins {
-  lassign $entry inst_name pin_name clock root_name
-  set sink "$inst_name/$pin_name"
-  if {![dict exists $::iocb_offset_intent $sink]} {
-    utl::error FLW 930 "$sink has no offset in $::env(IOCB_SKEW_INTENT)"
+set ::iocb_repeaters {}
+if {$::iocb_offset_route eq "placement"} {
+  set index 0
+  foreach entry $::iocb_macro_clock_pins {
+    lassign $entry inst_name pin_name clock root_name
+    set sink "$inst_name/$pin_name"
+    if {![dict exists $::iocb_offset_intent $sink]} {
+      utl::error FLW 930 "$sink has no offset in $::env(IOCB_SKEW_INTENT)"
+    }
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set box [$inst getBBox]
+    set step [ord::microns_to_dbu 44]
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set y [expr {[$box yMin] - $step}]
+    } else {
+      set y [expr {[$box yMax] + $step}]
+    }
+    set buffer [odb::dbInst_create $block $tap_master "macro_clock_buffer_$index"]
+    $buffer setLocation $pin_x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    dict set hangs $sink [list $buffer $clock $index $pin_x $y]
+    incr index
   }
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  set box [$inst getBBox]
-  set step [ord::microns_to_dbu 44]
-  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
-    set y [expr {[$box yMin] - $step}]
-  } else {
-    set y [expr {[$box yMax] + $step}]
+} else {
+  foreach buffer [$block getInsts] {
+    if {![regexp {^macro_clock_buffer_(\d+)$} [$buffer getName] -> index]} {
+      continue
+    }
+    set sink ""
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set clock [::iocb_chain_clock $buffer]
+    if {$sink eq "" || $clock eq ""} {
+      utl::error FLW 935 "[$buffer getName] drives no macro clock pin of fclk or lclk"
+    }
+    set repeaters {}
+    for {set k 1} {[set repeater [$block findInst "macro_clock_repeater_${index}_$k"]] ne "NULL"} {incr k} {
+      lappend repeaters $repeater
+    }
+    foreach inst [concat [list $buffer] $repeaters] {
+      $inst setDoNotTouch 0
+    }
+    dict set ::iocb_repeaters $sink $repeaters
+    lassign [$buffer getLocation] x y
+    dict set hangs $sink [list $buffer $clock $index $x $y]
   }
-  set buffer [odb::dbInst_create $block $tap_master "macro_clock_buffer_$index"]
-  $buffer setLocation $pin_x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "macro_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  dict set hangs $sink [list $buffer $clock $index $pin_x $y]
-  incr index
 }
 
 # Repeaters between a tree node and a pin's own buffer, evenly spaced on the
 # line between them.
 set repeater_step [ord::microns_to_dbu 300]
-set ::iocb_repeaters {}
+# A chain keeps its repeaters when it is tapped again, since the global
+# router's incremental mode fails on cells and nets deleted under it. Only a
+# chain on placement estimates gives up repeaters.
 proc ::iocb_chain {sink buffer index node_net node_x node_y x y} {
   global iocb_repeaters
   set block [ord::get_db_block]
-  if {[dict exists $iocb_repeaters $sink]} {
-    foreach repeater [dict get $iocb_repeaters $sink] {
-      set out [[$repeater findITerm X] getNet]
-      odb::dbInst_destroy $repeater
-      odb::dbNet_destroy $out
-    }
-  }
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
   set count [expr {int([::iocb_distance $x $y $node_x $node_y] / $::iocb_repeater_step)}]
+  set old {}
+  if {[dict exists $iocb_repeaters $sink]} {
+    set old [dict get $iocb_repeaters $sink]
+  }
+  while {[llength $old] > $count} {
+    set repeater [lindex $old end]
+    set old [lrange $old 0 end-1]
+    set out [[$repeater findITerm X] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $out
+  }
   set repeaters {}
   set net $node_net
   for {set k 1} {$k <= $count} {incr k} {
     set fraction [expr {double($k) / ($count + 1)}]
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] \
-      "macro_clock_repeater_${index}_$k"]
-    $repeater setLocation [expr {round($node_x + $fraction * ($x - $node_x))}] \
-      [expr {round($node_y + $fraction * ($y - $node_y))}]
+    if {$k <= [llength $old]} {
+      set repeater [lindex $old [expr {$k - 1}]]
+      [$repeater findITerm A] disconnect
+      set out [[$repeater findITerm X] getNet]
+    } else {
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] \
+        "macro_clock_repeater_${index}_$k"]
+      set out [odb::dbNet_create $block "macro_clock_${index}_$k"]
+      $out setSigType CLOCK
+      [$repeater findITerm X] connect $out
+    }
+    $repeater setLocation {*}[::iocb_path_point $node_x $node_y $x $y $fraction]
     $repeater setPlacementStatus PLACED
     [$repeater findITerm A] connect $net
-    set net [odb::dbNet_create $block "macro_clock_${index}_$k"]
-    $net setSigType CLOCK
-    [$repeater findITerm X] connect $net
+    set net $out
     lappend repeaters $repeater
+  }
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
   }
   $input connect $net
   dict set iocb_repeaters $sink $repeaters
@@ -157,16 +258,62 @@ set ::iocb_repeater_step $repeater_step
 sta::worst_slack_cmd max
 set nodes {}
 foreach clock {fclk lclk} {
-  set root [$block findNet [lindex [lsearch -inline -index 2 $::iocb_macro_clock_pins $clock] 3]]
-  dict set nodes $clock [tree_nodes $root $clock]
+  set mux [$block findInst u_${clock}_mux.u_cell]
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set nodes $clock [tree_nodes [$iterm getNet] $clock]
+    }
+  }
 }
 set chain_delay [expr {0.45e-9 / [ord::microns_to_dbu 1000]}]
 set chain_penalty [expr {0.05e-9 / [ord::microns_to_dbu 1000]}]
+set ::iocb_chain_delay $chain_delay
+proc ::iocb_offset_measure {state_name means_name hangs} {
+  upvar $state_name state
+  upvar $means_name means
+  set chain_delay $::iocb_chain_delay
+  set tap_corner $::iocb_tap_corner
+  ::iocb_offset_estimate
+  set means [::iocb_means]
+  dict for {sink hang} $hangs {
+    lassign $hang buffer clock index x y
+    set entry [dict get $state $sink]
+    lassign [dict get $entry current] node_net arrival node_x node_y
+    set target [expr {[dict get $means $clock] + [dict get $::iocb_offset_intent $sink]}]
+    set achieved [::iocb_arrival $sink $clock]
+    set miss [expr {$achieved - $target}]
+    dict set entry miss $miss
+    if {[dict get $entry best] eq "" || abs($miss) < abs([lindex [dict get $entry best] 1])} {
+      dict set entry best [list [dict get $entry current] $miss]
+    }
+    dict set entry base [expr {$achieved - $arrival - $chain_delay * [::iocb_distance $x $y $node_x $node_y]}]
+    dict set state $sink $entry
+  }
+}
+
 set state {}
 dict for {sink hang} $hangs {
   dict set state $sink [dict create base 0.15e-9 tried {} best {} current {} miss 1.0]
 }
-for {set round 0} {$round < 6} {incr round} {
+
+# A chain of an earlier pass starts from its own tap, measured first.
+if {$::iocb_offset_route ne "placement"} {
+  dict for {sink hang} $hangs {
+    lassign $hang buffer clock
+    set first [lindex [concat [dict get $::iocb_repeaters $sink] [list $buffer]] 0]
+    set tap [[$first findITerm A] getNet]
+    set current [lsearch -inline -index 0 [dict get $nodes $clock] $tap]
+    if {$current eq ""} {
+      utl::error FLW 936 "$sink taps [$tap getName], which is no node of the $clock tree"
+    }
+    dict set state $sink current $current
+    dict set state $sink tried [list [$tap getName]]
+  }
+  ::iocb_offset_measure state means $hangs
+}
+# Each round on global routes takes minutes, so the trim stops after three.
+set rounds [expr {$::iocb_offset_route eq "global" ? 3 : 6}]
+for {set round 0} {$round < $rounds} {incr round} {
   set pending 0
   dict for {sink hang} $hangs {
     lassign $hang buffer clock index x y
@@ -184,6 +331,10 @@ for {set round 0} {$round < 6} {incr round} {
         continue
       }
       set distance [::iocb_distance $x $y $node_x $node_y]
+      if {$::iocb_offset_route eq "global" \
+          && int($distance / $::iocb_repeater_step) < [llength [dict get $::iocb_repeaters $sink]]} {
+        continue
+      }
       set cost [expr {abs($arrival + [dict get $entry base] + $chain_delay * $distance - $target) \
         + $chain_penalty * $distance}]
       if {$cost < $choice_cost} {
@@ -206,25 +357,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
 
   # Taps load the tree, so the means are measured again.
-  estimate_parasitics -placement
-  foreach clock {fclk lclk} {
-    lassign [::clock_arrival::measure $clock] - - corner_means
-    dict set means $clock [dict get $corner_means $tap_corner]
-  }
-  dict for {sink hang} $hangs {
-    lassign $hang buffer clock index x y
-    set entry [dict get $state $sink]
-    lassign [dict get $entry current] node_net arrival node_x node_y
-    set target [expr {[dict get $means $clock] + [dict get $::iocb_offset_intent $sink]}]
-    set achieved [::iocb_arrival $sink $clock]
-    set miss [expr {$achieved - $target}]
-    dict set entry miss $miss
-    if {[dict get $entry best] eq "" || abs($miss) < abs([lindex [dict get $entry best] 1])} {
-      dict set entry best [list [dict get $entry current] $miss]
-    }
-    dict set entry base [expr {$achieved - $arrival - $chain_delay * [::iocb_distance $x $y $node_x $node_y]}]
-    dict set state $sink $entry
-  }
+  ::iocb_offset_measure state means $hangs
 }
 
 # Every buffer made here joins the supplies by name before it is marked
@@ -271,11 +404,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-estimate_parasitics -placement
-foreach clock {fclk lclk} {
-  lassign [::clock_arrival::measure $clock] - - corner_means
-  dict set means $clock [dict get $corner_means $tap_corner]
-}
+::iocb_offset_estimate
+set means [::iocb_means]
 foreach result $::iocb_tap_results {
   lassign $result sink clock node repeaters
   set offset [expr {[::iocb_arrival $sink $clock] - [dict get $means $clock]}]

@@ -108,6 +108,10 @@ export IOCB_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export IOCB_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # ROUTING
+# Ahead of the stage's own global route and repair, the register trees are
+# balanced and the macro clock pins tapped again on global routes
+# (clock_balance.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(IOCB_ROOT)/flow/clock_balance.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Global-route parasitics read about 0.9 ns worse at slow than the placement

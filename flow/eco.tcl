@@ -44,6 +44,54 @@ repair_design_helper
 repair_timing -setup -setup_margin $::env(IOCB_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(IOCB_HOLD_MARGIN) -verbose
 
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 150 ps at typical, where slews run 15
+# to 30% under those at slow on the routed clock nets. A pin over 150 ps at
+# slow, about 20 ps short of the limit at typical, gets a buffer beside it,
+# shared by the slow pins within 60 um on the same net.
+set clock_slew_limit 0.150 ;# ns, the timer's unit
+set local_span [ord::microns_to_dbu 60]
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow_pins [[$iterm getNet] getName] $iterm
+  }
+}
+set clock_buffers 0
+dict for {net_name iterms} $slow_pins {
+  set net [$block findNet $net_name]
+  while {[llength $iterms]} {
+    set iterms [lassign $iterms seed]
+    lassign [$seed getAvgXY] - seed_x seed_y
+    set group [list $seed]
+    set rest {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $local_span} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set iterms $rest
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco_clock_buffer_$clock_buffers"]
+    $buffer setLocation $seed_x $seed_y
+    $buffer setPlacementStatus PLACED
+    set local_net [odb::dbNet_create $block "eco_clock_$clock_buffers"]
+    $local_net setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $local_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $local_net
+    incr clock_buffers
+  }
+}
+puts "ECO clock pin slew: [dict size $slow_pins] nets with register clock pins over 150 ps at slow,\
+  $clock_buffers buffers added"
+
 # LEGALIZE AROUND UNCHANGED CELLS
 set changed_cells {}
 set locked {}

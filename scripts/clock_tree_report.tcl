@@ -312,14 +312,13 @@ foreach clock {fclk lclk} {
 
 # Wire of a net: routed length, or the half perimeter before routing.
 proc wire_um {net} {
+  # A routed net whose name the length report cannot match (escaped brackets)
+  # falls back to its half perimeter.
   if {[$net getWire] ne "NULL"} {
-    # with_output_to_variable runs its body in a scope of its own, so the
-    # command is built here with the net's name in it.
     with_output_to_variable log [list report_wire_length -net [$net getName] -detailed_route]
-    if {![regexp {wire length: ([0-9.]+)um} $log -> length]} {
-      error "no routed length for [$net getName]"
+    if {[regexp {wire length: ([0-9.]+)um} $log -> length]} {
+      return $length
     }
-    return $length
   }
   set xs {}
   set ys {}

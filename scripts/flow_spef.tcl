@@ -2,7 +2,7 @@
 # nominal extraction with the database's cut resistances, then one copy per
 # corner with sign-off's capacitance scale. For rc_correlation.tcl.
 read_db $::env(RC_DB)
-set ::iocb_cap_scale {slow 1.12 fast 0.88}
+set ::iocb_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set nominal $::env(RC_OUT_DIR)/flow_nominal.spef
