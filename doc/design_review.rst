@@ -231,3 +231,58 @@ reports. Each finding below names the failing case, its fix and the run that sho
      - minor
      - Only the top bit of each count, which synthesis shares with the Gray code, is listed.
      - crossings check, and its failure with the entry removed
+   * - LR-8
+     - Release 1.0's skew had no diagnosis. Its fclk registers sat 12 to 17 levels below the mux, clock gates were
+       counted as one level but ran 0.16 ns slower than a buffer, trunk registers hung on upper nets were the
+       earliest sinks, and channel registers fed round the non-posted row were the latest: 0.712 ns of skew on
+       fclk at slow.
+     - serious
+     - The global-route stage balances the register trees: row-crossing buffers in the gaps, local buffers for
+       trunk and distant registers, late leaves moved to earlier nodes and early branches padded into a 0.35 ns
+       band (``flow/clock_balance.tcl``).
+     - ``runs/clock_closure.rst``, ``runs/r7_clock_sinks.rst``
+   * - LR-9
+     - Four register clock pins were over 150 ps at typical (196.5 ps on ``u_link_egress.buffer_word[66]``), on
+       trunk nets and repaired long wires that detour round a macro row.
+     - serious
+     - Those registers get a buffer beside them, crossing nets a buffer on their sinks' side of the row, and the
+       routed ECO buffers any register clock pin over 150 ps at slow.
+     - ``runs/clock_closure.rst``, clocks check of the release run
+   * - LR-10
+     - The macro clock taps were tuned on placement estimates, and four pins came out 152 to 245 ps late once
+       routed. Their repeaters stood on the straight line across a macro row and were legalized away from it.
+     - moderate
+     - Repeaters follow the gaps in the macro rows. The taps are chosen again on global routes with the intent
+       scaled to the routed extraction, and the ECO trims each chain on the routed extraction by resizing its cells.
+     - ``runs/clock_closure.rst``, ``doc/skew_schedule.rst``
+   * - LR-11
+     - Every reason in the intent table quoted slacks of ``base_full4``, before the south band was opened and before
+       the flow's wires were scaled as sign-off scales them. The tag table's -1.05 ns did not say why it exceeded
+       the 0.60 ns that capture hold alone needed.
+     - moderate
+     - Each intent and reason is derived again from run r7's slacks at slow and fast. The tag table's reason gives
+       the setup balance that sets its value.
+     - ``scripts/skew_intent.csv``, ``make offset-slacks``
+   * - LR-12
+     - The README's layout picture showed the power grid and little else.
+     - minor
+     - ``make route-picture`` draws macros, halos, slots, cells and the routed clock nets from the database;
+       ``make density-map`` gives a cell-density map for the run record.
+     - ``runs/route.png``, ``runs/density.png``
+   * - LR-13
+     - The README named a tag that the repository does not hold.
+     - minor
+     - Releases are named by commit hash.
+     - README
+   * - LR-14
+     - The README's mutant figure (29 of 30) was not what a clean run of the release gave (28 of 30, survivor 17).
+     - minor
+     - Mutant 17 is equivalent: the term it changes is read only when it is already 1. Sign-off sets it aside only
+       when its own analysis ends in time. The README gives the figure of the run it names.
+     - ``doc/verification.rst``
+   * - LR-15
+     - The README did not say that 4 of 22,134 equivalence points rest on random simulation.
+     - minor
+     - The points (``u_ordering_unit.posted_in_use[1]`` to ``[4]``) and the adder tree that synthesis built for
+       them are named in the README and ``doc/verification.rst``.
+     - ``doc/verification.rst``

@@ -167,6 +167,82 @@ proc ::iocb_leaf_arrival {arrivals clock registers} {
 
 set_propagated_clock [all_clocks]
 
+source [file join $::env(IOCB_FLOW_DIR) clock_paths.tcl]
+
+# ROW CROSSINGS
+# A tree net whose driver stands above the non-posted row and whose loads lie
+# in the channel below it, or the other way round, is routed round through a
+# gap between the macros: clknet_leaf_328 ran 700 um from y 459 to y 244 and
+# took 0.79 ns at slow on global routes. Such loads get a buffer of their own
+# in the gap, on their side of the row, so that the crossing wire drives one
+# input.
+set crossing_master [[ord::get_db] findMaster sg13g2_buf_16]
+set crossing_index 0
+set crossing_step [ord::microns_to_dbu 20]
+foreach clock {fclk lclk} {
+  set mux [$block findInst u_${clock}_mux.u_cell]
+  set queue [list [::iocb_output_net $mux]]
+  set crossings {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver [::iocb_driver $net]
+    lassign [$driver getAvgXY] - driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $name] || [string match *lgcp* $name]} {
+        set out [::iocb_output_net $inst]
+        if {$out ne "NULL" && [llength [$out getITerms]] > 1} {
+          lappend queue $out
+        }
+      }
+      if {[string match macro_clock_* [$inst getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      set points [::iocb_path $driver_x $driver_y $x $y]
+      if {[llength $points] > 2} {
+        lassign [lindex $points 2] gap_x -
+        dict lappend crossings [list [$net getName] $gap_x [expr {$y < $driver_y}]] $iterm
+      }
+    }
+  }
+  dict for {key iterms} $crossings {
+    lassign $key net_name gap_x below
+    set net [$block findNet $net_name]
+    set driver [::iocb_driver $net]
+    lassign [$driver getAvgXY] - driver_x driver_y
+    lassign [[lindex $iterms 0] getAvgXY] - x y
+    # The buffer stands at the gap's end on the loads' side.
+    set gap_y ""
+    dict for {band gaps} $::iocb_row_gaps {
+      lassign $band low high
+      if {min($driver_y, $y) < $low && max($driver_y, $y) > $high} {
+        set gap_y [expr {$below ? $low - $crossing_step : $high + $crossing_step}]
+        break
+      }
+    }
+    set buffer [odb::dbInst_create $block $crossing_master "clock_crossing_buffer_$crossing_index"]
+    $buffer setLocation $gap_x $gap_y
+    $buffer setPlacementStatus PLACED
+    set crossing_net [odb::dbNet_create $block "clock_crossing_$crossing_index"]
+    $crossing_net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $crossing_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $crossing_net
+    utl::info FLW 946 "$clock net $net_name: [llength $iterms] loads across the macro row buffered at\
+      ([ord::dbu_to_microns $gap_x], [ord::dbu_to_microns $gap_y])"
+    incr crossing_index
+  }
+}
+utl::info FLW 947 "$crossing_index clock nets buffered at their row crossings"
+
 # LOCAL BUFFERS
 # The tree builder hangs a register that no cluster takes on a trunk net, and
 # the wire repair leaves registers up to 400 um from their driver. Both see
@@ -216,8 +292,6 @@ foreach clock {fclk lclk} {
   }
 }
 utl::info FLW 940 "$local_index local clock buffers for distant and trunk registers"
-
-source [file join $::env(IOCB_FLOW_DIR) clock_paths.tcl]
 
 # LATE LEAVES
 # A leaf far later than its domain's median, such as one hung from a node
@@ -283,6 +357,17 @@ foreach clock {fclk lclk} {
       }
       set node_net [$block findNet $node_name]
       if {[llength [$node_net getITerms]] > 8} {
+        continue
+      }
+      # A node that feeds a macro clock chain keeps its load, so that the
+      # chain's offset stays where the tree stage tuned it.
+      set feeds_chain 0
+      foreach iterm [$node_net getITerms] {
+        if {[string match macro_clock_* [[$iterm getInst] getName]]} {
+          set feeds_chain 1
+        }
+      }
+      if {$feeds_chain} {
         continue
       }
       set node_time [dict get $node_times $node_name]

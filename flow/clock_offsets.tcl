@@ -35,6 +35,13 @@ set ::iocb_tap_corner $tap_corner
 if {![info exists ::iocb_offset_route]} {
   set ::iocb_offset_route placement
 }
+# Placement estimates and global routes both read the register trees slower,
+# against the short macro chains, than the routed extraction does: routed
+# offsets came out 0.7 to 0.9 of their tuned value (release 1.0 on
+# placement, run r8 on global routes; fclk mean 2.330 ns there against 1.975
+# ns routed). An offset scales with its domain's mean, as it does across
+# corners, so the taps aim at 1/0.85 of the intent.
+set ::iocb_offset_scale [expr {1.0 / 0.85}]
 proc ::iocb_offset_estimate {} {
   if {$::iocb_offset_route eq "global"} {
     ::iocb_global_estimate
@@ -279,7 +286,7 @@ proc ::iocb_offset_measure {state_name means_name hangs} {
     lassign $hang buffer clock index x y
     set entry [dict get $state $sink]
     lassign [dict get $entry current] node_net arrival node_x node_y
-    set target [expr {[dict get $means $clock] + [dict get $::iocb_offset_intent $sink]}]
+    set target [expr {[dict get $means $clock] + $::iocb_offset_scale * [dict get $::iocb_offset_intent $sink]}]
     set achieved [::iocb_arrival $sink $clock]
     set miss [expr {$achieved - $target}]
     dict set entry miss $miss
@@ -321,7 +328,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     if {abs([dict get $entry miss]) <= $tap_tolerance} {
       continue
     }
-    set target [expr {[dict get $means $clock] + [dict get $::iocb_offset_intent $sink]}]
+    set target [expr {[dict get $means $clock] + $::iocb_offset_scale * [dict get $::iocb_offset_intent $sink]}]
     set choice ""
     set choice_cost 1.0
     foreach node [dict get $nodes $clock] {
@@ -347,6 +354,8 @@ for {set round 0} {$round < $rounds} {incr round} {
     }
     lassign $choice node_net arrival node_x node_y
     ::iocb_chain $sink $buffer $index $node_net $node_x $node_y $x $y
+    utl::info FLW 937 [format "round %d: %s %+.0f ps from intent, tapped to %s" $round $sink \
+      [expr {1e12 * [dict get $entry miss]}] [$node_net getName]]
     dict lappend entry tried [$node_net getName]
     dict set entry current $choice
     dict set state $sink $entry
@@ -409,7 +418,7 @@ set means [::iocb_means]
 foreach result $::iocb_tap_results {
   lassign $result sink clock node repeaters
   set offset [expr {[::iocb_arrival $sink $clock] - [dict get $means $clock]}]
-  set miss [expr {$offset - [dict get $::iocb_offset_intent $sink]}]
+  set miss [expr {$offset - $::iocb_offset_scale * [dict get $::iocb_offset_intent $sink]}]
   utl::info FLW 932 [format "%s on %s taps %s with %d repeaters: offset %.3f ns, %+.0f ps from intent" \
     $sink $clock $node $repeaters [expr {1e9 * $offset}] [expr {1e12 * $miss}]]
 }

@@ -40,9 +40,98 @@ foreach net [$block getNets] {
 # their own.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+
 repair_design_helper
 repair_timing -setup -setup_margin $::env(IOCB_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(IOCB_HOLD_MARGIN) -verbose
+
+# MACRO CLOCK TRIM
+# The taps were chosen on global routes. On the routed extraction, a macro
+# clock pin more than 50 ps from its intent at slow gets the cells of its
+# chain resized one at a time, from the tap down: sg13g2_buf_8 to buf_16
+# where the pin is late and to buf_4 where it is early, until the miss is
+# within 50 ps or changes sign. The domain means stay as they are, since a
+# chain drives no register. The trim follows the repair, because the
+# resizer stops on parasitics edited under it (EST-0104). Its moves of up to
+# 0.11 ns shift only the macro pins' own slacks, which have nanoseconds of
+# setup and hold at the side they move against (doc/skew_schedule.rst).
+source /opt/signoff/sdc.tcl
+set trim_limit 0.05e-9
+set intents {}
+set intent_file [open $::env(IOCB_SKEW_INTENT)]
+gets $intent_file
+while {[gets $intent_file line] >= 0} {
+  lassign [split $line ,] sink offset
+  if {$sink ne ""} {
+    dict set intents $sink [expr {$offset * 1e-9}]
+  }
+}
+close $intent_file
+set means {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set times {}
+  dict for {pin corners} $pins {
+    lappend times [dict get $corners slow]
+  }
+  dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc ::iocb_sink_offset {sink means} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $sink]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    if {[dict exists $means $clock] && [dict exists $corners slow]} {
+      return [expr {[dict get $corners slow] - [dict get $means $clock]}]
+    }
+  }
+  error "$sink has no clock arrival at slow"
+}
+set resized 0
+foreach buffer [$block getInsts] {
+  if {![regexp {^macro_clock_buffer_(\d+)$} [$buffer getName] -> index]} {
+    continue
+  }
+  set sink ""
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![dict exists $intents $sink]} {
+    error "[$buffer getName] drives $sink, which has no intent"
+  }
+  set chain {}
+  for {set k 1} {[set repeater [$block findInst "macro_clock_repeater_${index}_$k"]] ne "NULL"} {incr k} {
+    lappend chain $repeater
+  }
+  lappend chain $buffer
+  set miss [expr {[::iocb_sink_offset $sink $means] - [dict get $intents $sink]}]
+  set before $miss
+  set target [expr {$miss > 0 ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
+  foreach inst $chain {
+    if {abs($miss) <= $trim_limit} {
+      break
+    }
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+      continue
+    }
+    # The chain is dont_touch against the repair, not against this trim.
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $target
+    set next [expr {[::iocb_sink_offset $sink $means] - [dict get $intents $sink]}]
+    incr resized
+    if {$next * $miss < 0 && abs($next) > abs($miss)} {
+      replace_cell [$inst getName] sg13g2_buf_8
+      $inst setDoNotTouch 1
+      incr resized -1
+      break
+    }
+    $inst setDoNotTouch 1
+    set miss $next
+  }
+  puts [format "ECO macro clock trim: %s %+.0f ps from intent, %+.0f ps after" $sink [expr {1e12 * $before}] \
+    [expr {1e12 * $miss}]]
+}
+puts "ECO macro clock trim: $resized chain cells resized"
 
 # CLOCK PIN SLEW
 # Sign-off holds register clock pins to 150 ps at typical, where slews run 15
