@@ -448,6 +448,53 @@ proc ::iocb_pad {input count} {
 set ::iocb_pad_master $pad_master
 set ::iocb_pad_index 0
 
+# Pads each leaf below a floor needs, then each net's share: the least that
+# every leaf below it needs, less what its parent already gives. Returns the
+# pads placed and each leaf's need.
+proc ::iocb_pad_tree {clock clock_times band_floor pad_delay} {
+  set tree [::iocb_tree_nets $clock]
+  set need {}
+  dict for {net_name time} $clock_times {
+    set count 0
+    if {$time < $band_floor - 0.5 * $pad_delay} {
+      set count [expr {int(round(($band_floor - $time) / $pad_delay))}]
+    }
+    dict set need $net_name $count
+  }
+  set leaf_need $need
+  set parents {}
+  dict for {net_name node} $tree {
+    set input [::iocb_clock_input [[lindex $node 1] getInst]]
+    if {$input ne "NULL" && [dict exists $tree [[$input getNet] getName]]} {
+      dict set parents $net_name [[$input getNet] getName]
+    }
+  }
+  set order [dict keys $tree]
+  foreach net_name [lreverse $order] {
+    if {![dict exists $need $net_name] || ![dict exists $parents $net_name]} {
+      continue
+    }
+    set parent [dict get $parents $net_name]
+    set value [dict get $need $net_name]
+    if {![dict exists $need $parent] || [dict get $need $parent] > $value} {
+      dict set need $parent $value
+    }
+  }
+  set pads_before $::iocb_pad_index
+  foreach net_name $order {
+    if {![dict exists $need $net_name] || ![dict exists $parents $net_name]} {
+      continue
+    }
+    set parent [dict get $parents $net_name]
+    set above [expr {[dict exists $need $parent] && [dict exists $parents $parent] ? [dict get $need $parent] : 0}]
+    set count [expr {[dict get $need $net_name] - $above}]
+    if {$count > 0} {
+      ::iocb_pad [::iocb_clock_input [[lindex [dict get $tree $net_name] 1] getInst]] $count
+    }
+  }
+  return [list [expr {$::iocb_pad_index - $pads_before}] $leaf_need]
+}
+
 for {set round 0} {$round < 4} {incr round} {
   ::iocb_global_estimate
   set arrivals [::iocb_register_arrivals]
@@ -503,53 +550,14 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set band_floor [dict get $floors $clock]
 
-    # Pads each leaf needs, then each net's share: the least that every leaf
-    # below it needs, less what its parent already gives.
-    set tree [::iocb_tree_nets $clock]
-    set need {}
-    dict for {net_name time} $clock_times {
-      set count 0
-      if {$time < $band_floor - 0.5 * $pad_delay} {
-        set count [expr {int(round(($band_floor - $time) / $pad_delay))}]
-      }
-      dict set need $net_name $count
-    }
-    set parents {}
-    dict for {net_name node} $tree {
-      set driver_inst [[lindex $node 1] getInst]
-      set input [::iocb_clock_input $driver_inst]
-      if {$input ne "NULL" && [dict exists $tree [[$input getNet] getName]]} {
-        dict set parents $net_name [[$input getNet] getName]
-      }
-    }
-    set order [dict keys $tree]
-    foreach net_name [lreverse $order] {
-      if {![dict exists $need $net_name] || ![dict exists $parents $net_name]} {
-        continue
-      }
-      set parent [dict get $parents $net_name]
-      set value [dict get $need $net_name]
-      if {![dict exists $need $parent] || [dict get $need $parent] > $value} {
-        dict set need $parent $value
-      }
+    lassign [::iocb_pad_tree $clock $clock_times $band_floor $pad_delay] pads need
+    if {$pads} {
+      incr changed
     }
     set high 0
     dict for {net_name time} $clock_times {
       if {$time > $band_floor + $band_width} {
         incr high
-      }
-    }
-    set pads_before $::iocb_pad_index
-    foreach net_name $order {
-      if {![dict exists $need $net_name] || ![dict exists $parents $net_name]} {
-        continue
-      }
-      set parent [dict get $parents $net_name]
-      set above [expr {[dict exists $need $parent] && [dict exists $parents $parent] ? [dict get $need $parent] : 0}]
-      set count [expr {[dict get $need $net_name] - $above}]
-      if {$count > 0} {
-        ::iocb_pad [::iocb_clock_input [[lindex [dict get $tree $net_name] 1] getInst]] $count
-        incr changed
       }
     }
     dict for {net_name time} $clock_times {
@@ -559,13 +567,14 @@ for {set round 0} {$round < 4} {incr round} {
     }
     utl::info FLW 941 [format "%s round %d: band %.3f to %.3f ns at %s, %d pads, %d leaves above the band" \
       $clock $round [expr {1e9 * $band_floor}] [expr {1e9 * ($band_floor + $band_width)}] $balance_corner \
-      [expr {$::iocb_pad_index - $pads_before}] $high]
+      $pads $high]
   }
   if {!$changed} {
     break
   }
 }
 set pad_index $::iocb_pad_index
+set ::iocb_pad_delay $pad_delay
 utl::info FLW 942 "$pad_index clock pad buffers"
 
 # OFFSET TAPS

@@ -112,6 +112,9 @@ export IOCB_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # balanced and the macro clock pins tapped again on global routes
 # (clock_balance.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(IOCB_ROOT)/flow/clock_balance.tcl
+# After the stage's repair, early leaves are padded up to 0.45 ns under each
+# domain's latest register on the final global routes (clock_floor.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(IOCB_ROOT)/flow/clock_floor.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Global-route parasitics read about 0.9 ns worse at slow than the placement
