@@ -34,11 +34,15 @@ proc ::iocb_output_net {inst} {
   return "NULL"
 }
 
+# The clock input of a tree buffer or clock gate. Nets that the wire repair
+# made on the tree are not always of clock type, so the pin is found by name.
 proc ::iocb_clock_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return $iterm
-    }
+  set master [[$inst getMaster] getName]
+  if {[string match *lgcp* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[string match sg13g2_buf* $master]} {
+    return [$inst findITerm A]
   }
   return "NULL"
 }
@@ -457,7 +461,7 @@ proc ::iocb_pad_tree {clock clock_times band_floor pad_delay} {
   dict for {net_name time} $clock_times {
     set count 0
     if {$time < $band_floor - 0.5 * $pad_delay} {
-      set count [expr {int(round(($band_floor - $time) / $pad_delay))}]
+      set count [expr {min(8, int(round(($band_floor - $time) / $pad_delay)))}]
     }
     dict set need $net_name $count
   }
@@ -517,10 +521,15 @@ for {set round 0} {$round < 4} {incr round} {
       lappend steps [expr {([dict get $leaf_times $clock $net_name] - $before) / $count}]
     }
   }
+  # A median outside 60 to 200 ps, which leaves whose pads went to no node
+  # can give, keeps the value before.
   if {[llength $steps]} {
-    set pad_delay [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
-    utl::info FLW 943 [format "pad buffer delay %.0f ps at %s over %d leaves" [expr {1e12 * $pad_delay}] \
+    set measured [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    utl::info FLW 943 [format "pad buffer delay %.0f ps at %s over %d leaves" [expr {1e12 * $measured}] \
       $balance_corner [llength $steps]]
+    if {$measured >= 0.06e-9 && $measured <= 0.2e-9} {
+      set pad_delay $measured
+    }
   }
   set padded {}
 
