@@ -596,6 +596,7 @@ check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -placement
 
-# Port budgets count from the mean clock arrival, which the padding moved.
-set ::clock_tree_built 1
-source $::env(IOCB_FLOW_SDC)
+# The port budgets keep the reference register that the tree stage chose,
+# since OpenSTA cannot replace an input delay that has a reference pin: read
+# again here, the constraints crashed the timer (ORD-2018). Sign-off chooses
+# its own register nearest the mean.

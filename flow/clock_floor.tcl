@@ -36,15 +36,12 @@ for {set round 0} {$round < 2} {incr round} {
 }
 utl::info FLW 949 "[expr {$::iocb_pad_index - $pads_before}] clock pad buffers under the floor"
 
-# Port budgets count from the mean clock arrival, which the pads moved. The
-# incremental route is closed while they are read, since parasitics cannot
-# be estimated inside it.
-global_route -end_incremental -allow_congestion
-set ::clock_tree_built 1
-source $::env(IOCB_FLOW_SDC)
-estimate_parasitics -global_routing
-
 # REPAIR
+# The port budgets stay on the tree stage's reference register, as in
+# clock_balance.tcl. Parasitics cannot be estimated for global routing while
+# an incremental route is open, so it is closed and opened again.
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper
 detailed_placement
