@@ -37,13 +37,13 @@ for {set round 0} {$round < 2} {incr round} {
 utl::info FLW 949 "[expr {$::iocb_pad_index - $pads_before}] clock pad buffers under the floor"
 
 # REPAIR
-# The port budgets stay on the tree stage's reference register, as in
-# clock_balance.tcl. Parasitics cannot be estimated for global routing while
-# an incremental route is open, so it is closed and opened again.
+# As in the stage itself: repair on the global routes, then legalize and
+# route the changed nets incrementally. The port budgets stay on the tree
+# stage's reference register, as in clock_balance.tcl.
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
