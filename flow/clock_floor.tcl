@@ -3,8 +3,7 @@
 # clock_balance.tcl. On the final global routes, every leaf whose earliest
 # register lies more than 0.45 ns before its domain's latest register gets
 # pads, shared up the tree as in clock_balance.tcl, so that the spread on
-# these routes is at most 0.45 ns. The repair then runs again for the paths
-# whose clocks moved.
+# these routes is at most 0.45 ns.
 set floor_span 0.45e-9
 set pads_before $::iocb_pad_index
 global_route -start_incremental
@@ -36,14 +35,8 @@ for {set round 0} {$round < 2} {incr round} {
 }
 utl::info FLW 949 "[expr {$::iocb_pad_index - $pads_before}] clock pad buffers under the floor"
 
-# REPAIR
-# As in the stage itself: repair on the global routes, then legalize and
-# route the changed nets incrementally. The port budgets stay on the tree
-# stage's reference register, as in clock_balance.tcl.
+# The incremental route is closed here. The paths whose clocks moved are
+# repaired in the routed ECO on the extracted wires, because the resizer
+# stops on this session's parasitics once the pads are routed incrementally
+# (EST-0104, trial tI).
 global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
