@@ -181,6 +181,41 @@ dict for {net_name iterms} $slow_pins {
 puts "ECO clock pin slew: [dict size $slow_pins] nets with register clock pins over 150 ps at slow,\
   $clock_buffers buffers added"
 
+# SRAM INPUT SLEW
+# The hold repair can place a delay cell across a macro row from the SRAM pin
+# that it drives: hold14637 above the non-posted row drove B_ADDR[4] on the
+# row's lower edge through a gap, 0.782 ns at slow against the pin's 0.595
+# ns. An SRAM data or control pin over 0.5 ns at slow gets a buffer of its
+# own beside it.
+set sram_slew_limit 0.5 ;# ns
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq "" || [get_property $pin slew_max] <= $sram_slew_limit} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco_sram_buffer_$sram_buffers"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block "eco_sram_$sram_buffers"]
+    $iterm disconnect
+    $iterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    incr sram_buffers
+  }
+}
+puts "ECO SRAM input slew: $sram_buffers buffers for SRAM pins over 0.5 ns at slow"
+
 # LEGALIZE AROUND UNCHANGED CELLS
 set changed_cells {}
 set locked {}
