@@ -1,9 +1,10 @@
 # CLOCK FLOOR
 # The stage's own routing and repair move the leaves again after
 # clock_balance.tcl. On the final global routes, every leaf whose earliest
-# register lies more than 0.45 ns before its domain's latest register gets
+# register lies more than 0.45 ns before its domain's latest sink gets
 # pads, shared up the tree as in clock_balance.tcl, so that the spread on
 # these routes is at most 0.45 ns.
+set block [ord::get_db_block]
 set floor_span 0.45e-9
 set pads_before $::iocb_pad_index
 global_route -start_incremental
@@ -11,6 +12,28 @@ for {set round 0} {$round < 2} {incr round} {
   set arrivals [::iocb_register_arrivals]
   foreach clock {fclk lclk} {
     set latest [tcl::mathfunc::max {*}[dict values [dict get $arrivals $clock]]]
+    # A macro clock pin left on the tree counts in the skew like a register.
+    # Those of the south rows came out 0.40 ns after the fclk mean (release
+    # 1.1 candidate, commit 21bf566), later than any register.
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match *_CLK [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set driver [::iocb_driver $net]
+        if {$driver eq "NULL" || [string match macro_clock_* [[$driver getInst] getName]]} {
+          continue
+        }
+        set time [::iocb_pin_arrival $iterm $clock]
+        if {$time ne "" && $time > $latest} {
+          set latest $time
+        }
+      }
+    }
     set floor [expr {$latest - $floor_span}]
     set earliest {}
     dict for {net_name leaf} [::iocb_leaf_nets $clock] {
