@@ -68,3 +68,43 @@ foreach clock {fclk lclk} {
   }
 }
 utl::info FLW 921 "[llength $::iocb_macro_clock_pins] macro clock pins taken off the trees"
+
+# CLOCK GATES BESIDE THEIR REGISTERS
+# Placement puts a clock gate near its enable logic, which can lie across a
+# macro row from the registers that the gate clocks. The gate of
+# u_link_ingress.first_be stood above the non-posted row, its registers in
+# the channel below, and that branch arrived 0.44 ns after the lclk mean at
+# slow (run r9). A gate whose registers' centre lies across a macro row, or
+# more than 200 um from it, is moved to that centre before the tree is built,
+# so that its branch starts among its registers.
+source [file join $::env(IOCB_FLOW_DIR) clock_paths.tcl]
+set gate_reach [ord::microns_to_dbu 200]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out [[output_iterm $inst] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [[output_iterm $inst] getAvgXY] - gate_x gate_y
+  if {[llength [::iocb_path $gate_x $gate_y $x $y]] <= 2 && [::iocb_distance $gate_x $gate_y $x $y] <= $gate_reach} {
+    continue
+  }
+  $inst setLocation $x $y
+  incr moved_gates
+}
+utl::info FLW 922 "$moved_gates clock gates moved to the centre of their registers"
