@@ -116,3 +116,31 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 0 router markers, 0 in the kit's deck
      - 767,894
+   * - ``r7`` (``runs/clock_closure.rst``)
+     - d2d3045
+     - the release 1.0 flow built again to ``5_2_route``; its ECO ran with a faulty first clock-pin repair and is
+       not used
+     - +0.026 flow extraction before the ECO
+     - 0
+     - -0.108 flow extraction before the ECO
+     - 0
+     - not read
+     - n/a
+   * - ``r8`` (``runs/clock_closure.rst``)
+     - d2d3045
+     - GDS; skew schedule on the flow's extraction at sign-off's scale
+     - +0.328 flow extraction
+     - 0
+     - +0.096 flow extraction
+     - 0
+     - 0 router markers; decks not run
+     - 775,798 (without fill)
+   * - ``r9`` (``runs/r9.rst``)
+     - d2d3045
+     - GDS, whole sign-off run on a clean clone of afac1fa (9496483 by the global-route stage)
+     - +0.178 signed off
+     - 0
+     - +0.072 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 779,432

@@ -36,6 +36,8 @@ Fixes
 All of the tree fixes run in ``flow/clock_balance.tcl``, the global-route stage's first hook, on global routes at
 sign-off's wire scale, before the stage's own routing and repair.
 
+0. Before the tree is built, a clock gate whose registers' centre is across a macro row or over 200 um away is
+   moved to that centre (``flow/cts.tcl``, after run r9).
 1. Each clock net that crosses a macro row gets a buffer in the gap on its loads' side (23 nets in trial ``tG``).
 2. Trunk registers and registers over 150 um from their driver get a local buffer, shared within 60 um (383).
 3. Leaves more than 0.25 ns later than their domain's median move their driver's input to an earlier node of the
@@ -47,7 +49,9 @@ sign-off's wire scale, before the stage's own routing and repair.
 5. ``flow/clock_offsets.tcl`` taps the macro clock pins again on the same global routes. Global routes read the
    register trees about 15% slower than the routed extraction (r8: fclk mean 2.330 ns against 1.975 ns) and the
    short chains less so, so the intent is taken 1/0.85 larger there.
-6. The routed ECO (``flow/eco.tcl``) resizes the cells of a macro chain one at a time while its pin is more than
+6. After the stage's own repair, ``flow/clock_floor.tcl`` pads every leaf more than 0.45 ns under its domain's
+   latest sink, macro clock pins on the tree included.
+7. The routed ECO (``flow/eco.tcl``) resizes the cells of a macro chain one at a time while its pin is more than
    50 ps from intent at slow, and buffers any register clock pin over 150 ps at slow.
 
 The intent table (``scripts/skew_intent.csv``) is derived again from r7's slacks on both sides of each pin at slow
@@ -81,7 +85,16 @@ Trials
      - 180 pads; channel leaves and ``first_be`` still 0.6 to 0.8 ns late on global routes
    * - ``tG``
      - row-crossing buffers, chain nodes kept, offsets scaled
-     - see below
+     - global routes: fclk spread 0.588 ns, lclk 0.714 ns; the stage's own routing and repair moved leaves after the
+       band was set
+   * - ``tH``, ``tI``
+     - floor pads after the stage's repair
+     - the floor works; a pad delay of 0 ps overflowed a count (tH), and the resizer stopped on EST-0104 after the
+       floor's incremental routes (tI), so the ECO repairs the moved clocks
+   * - ``r9`` (``runs/r9.rst``)
+     - all of the above, clean sign-off run
+     - signed off: skew 0.610 / 0.638 ns, 0 clock pins over 150 ps, 13 of 13 offsets within 150 ps at every corner;
+       three SRAM pins over their slew limit
 
 What failed or went unchecked
 -----------------------------

@@ -260,7 +260,7 @@ puts $out "Clock skew schedule"
 puts $out "==================="
 puts $out ""
 puts $out "The macro clock pins are taken off the register trees before the tree is built and are hung on them early"
-puts $out "at the offsets below. These figures come from ``[string map [list $root/ {}] [file normalize $::env(SKEW_DB)]]`` in the functional mode"
+puts $out "at the offsets below. These figures come from ``[string map [list $root/ {}] $::env(SKEW_DB)]`` in the functional mode"
 puts $out "([file tail $::env(SKEW_SDC)]), with one corner loaded in each session. The parasitics are:"
 puts $out ""
 foreach corner $corners {
