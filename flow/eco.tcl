@@ -186,8 +186,12 @@ puts "ECO clock pin slew: [dict size $slow_pins] nets with register clock pins o
 # that it drives: hold14637 above the non-posted row drove B_ADDR[4] on the
 # row's lower edge through a gap, 0.782 ns at slow against the pin's 0.595
 # ns. An SRAM data or control pin over 0.5 ns at slow gets a buffer of its
-# own beside it.
+# own beside it. So does a pin whose driver stands across a macro row or
+# more than 300 um away: a delay cell added by this repair has no extracted
+# wire yet, and B_ADDR[4] reached 0.883 ns once routed (release 1.1 run).
+source [file join $::env(IOCB_FLOW_DIR) clock_paths.tcl]
 set sram_slew_limit 0.5 ;# ns
+set sram_reach [ord::microns_to_dbu 300]
 set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -199,10 +203,21 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL" || $pin eq "" || [get_property $pin slew_max] <= $sram_slew_limit} {
+    if {$pin eq "NULL" || $pin eq ""} {
       continue
     }
     lassign [$iterm getAvgXY] - x y
+    set far 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] - driver_x driver_y
+        set far [expr {[llength [::iocb_path $driver_x $driver_y $x $y]] > 2
+          || [::iocb_distance $driver_x $driver_y $x $y] > $sram_reach}]
+      }
+    }
+    if {!$far && [get_property $pin slew_max] <= $sram_slew_limit} {
+      continue
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco_sram_buffer_$sram_buffers"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -214,7 +229,7 @@ foreach inst [$block getInsts] {
     incr sram_buffers
   }
 }
-puts "ECO SRAM input slew: $sram_buffers buffers for SRAM pins over 0.5 ns at slow"
+puts "ECO SRAM input slew: $sram_buffers buffers for SRAM pins over 0.5 ns at slow or driven from far"
 
 # LEGALIZE AROUND UNCHANGED CELLS
 set changed_cells {}
