@@ -74,7 +74,7 @@ south edge. Pins on the west and east edges are on Metal3, those on the north an
 
 .. begin generated pins
 
-From run release 1.0, commit 570aae4 (make views-doc).
+From run release 1.1, run r10, commit d49857f (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +466,7 @@ their limits, measured from the port without a driver.
 
 .. begin generated clocks
 
-From run release 1.0, commit 570aae4 (make views-doc).
+From run release 1.1, run r10, commit d49857f (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -482,73 +482,73 @@ From run release 1.0, commit 570aae4 (make views-doc).
    * - ``fclk``
      - slow
      - 4801
-     - 1.241
-     - 2.152
-     - 2.663
-     - 1.275
-     - 2.505
-   * - ``lclk``
-     - slow
-     - 1492
-     - 1.079
-     - 1.901
-     - 2.355
-     - 1.107
-     - 2.214
-   * - ``fclk``
-     - typ
-     - 4801
-     - 0.782
-     - 1.365
-     - 1.689
-     - 0.805
-     - 1.590
-   * - ``lclk``
-     - typ
-     - 1492
-     - 0.670
-     - 1.207
-     - 1.500
-     - 0.688
-     - 1.412
-   * - ``fclk``
-     - fast
-     - 4801
-     - 0.529
-     - 0.930
-     - 1.154
-     - 0.546
-     - 1.089
-   * - ``lclk``
-     - fast
-     - 1492
-     - 0.447
-     - 0.820
+     - 1.018
+     - 2.089
+     - 2.596
      - 1.041
-     - 0.461
-     - 0.982
+     - 2.441
+   * - ``lclk``
+     - slow
+     - 1492
+     - 1.170
+     - 2.113
+     - 2.715
+     - 1.200
+     - 2.554
+   * - ``fclk``
+     - typ
+     - 4801
+     - 0.621
+     - 1.324
+     - 1.632
+     - 0.635
+     - 1.536
+   * - ``lclk``
+     - typ
+     - 1492
+     - 0.716
+     - 1.333
+     - 1.707
+     - 0.735
+     - 1.607
+   * - ``fclk``
+     - fast
+     - 4801
+     - 0.392
+     - 0.893
+     - 1.096
+     - 0.403
+     - 1.034
+   * - ``lclk``
+     - fast
+     - 1492
+     - 0.467
+     - 0.898
+     - 1.142
+     - 0.481
+     - 1.077
    * - ``scan_clk``
      - slow
      - 6293
-     - 1.927
-     - 2.961
-     - 3.567
+     - 1.830
+     - 2.954
+     - 3.635
      - n/a
      - n/a
    * - ``scan_clk``
      - typ
      - 6293
-     - 1.198
-     - 1.869
-     - 2.253
+     - 1.130
+     - 1.865
+     - 2.281
      - n/a
      - n/a
    * - ``scan_clk``
      - fast
      - 6293
-     - 0.805
-     - 1.273
-     - 1.539
+     - 0.739
+     - 1.261
+     - 1.532
      - n/a
      - n/a
 
@@ -571,7 +571,7 @@ named, and they source no other file.
 
 .. begin generated budgets
 
-From run release 1.0, commit 570aae4 (make views-doc).
+From run release 1.1, run r10, commit d49857f (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -587,170 +587,170 @@ From run release 1.0, commit 570aae4 (make views-doc).
      - ``ahb_*`` inputs
      - ``fclk``
      - 3.900 / 0.000
-     - 6.160 / 2.044
-     - 5.334 / 1.296
-     - 4.877 / 0.883
+     - 6.093 / 1.984
+     - 5.291 / 1.257
+     - 4.838 / 0.848
    * - func
      - ``fab_*`` inputs
      - ``fclk``
      - 3.500 / 0.000
-     - 5.760 / 2.044
-     - 4.934 / 1.296
-     - 4.477 / 0.883
+     - 5.693 / 1.984
+     - 4.891 / 1.257
+     - 4.438 / 0.848
    * - func
      - ``fclk_rst_n``
      - ``fclk``
      - 3.943 / 0.000
-     - 6.203 / 2.044
-     - 5.377 / 1.296
-     - 4.920 / 0.883
+     - 6.137 / 1.984
+     - 5.335 / 1.257
+     - 4.882 / 0.848
    * - func
      - ``lclk_rst_n``
      - ``lclk``
      - 5.600 / 0.000
-     - 7.596 / 1.805
-     - 6.868 / 1.146
-     - 6.461 / 0.778
+     - 7.819 / 2.007
+     - 7.001 / 1.266
+     - 6.544 / 0.853
    * - func
      - ``link_*`` inputs
      - ``lclk``
      - 4.000 / 0.000
-     - 5.996 / 1.805
-     - 5.268 / 1.146
-     - 4.861 / 0.778
+     - 6.219 / 2.007
+     - 5.401 / 1.266
+     - 4.944 / 0.853
    * - func
      - ``scan_in[3:0]``
      - ``lclk``
      - 5.600 / 0.000
-     - 7.596 / 1.805
-     - 6.868 / 1.146
-     - 6.461 / 0.778
+     - 7.819 / 2.007
+     - 7.001 / 1.266
+     - 6.544 / 0.853
    * - func
      - ``scan_in[7:4]``
      - ``fclk``
      - 3.943 / 0.000
-     - 6.203 / 2.044
-     - 5.377 / 1.296
-     - 4.920 / 0.883
+     - 6.137 / 1.984
+     - 5.335 / 1.257
+     - 4.882 / 0.848
    * - func
      - ``ahb_*`` outputs
      - ``fclk``
      - 3.900 / 0.000
-     - 1.640 / -2.044
-     - 2.466 / -1.296
-     - 2.923 / -0.883
+     - 1.707 / -1.984
+     - 2.509 / -1.257
+     - 2.962 / -0.848
    * - func
      - ``fab_*`` outputs
      - ``fclk``
      - 3.500 / 0.000
-     - 1.240 / -2.044
-     - 2.066 / -1.296
-     - 2.523 / -0.883
+     - 1.307 / -1.984
+     - 2.109 / -1.257
+     - 2.562 / -0.848
    * - func
      - ``link_*`` outputs
      - ``lclk``
      - 4.000 / 0.000
-     - 2.004 / -1.805
-     - 2.732 / -1.146
-     - 3.139 / -0.778
+     - 1.781 / -2.007
+     - 2.599 / -1.266
+     - 3.056 / -0.853
    * - func
      - ``scan_out[3:0]``
      - ``lclk``
      - 5.600 / 0.000
-     - 3.604 / -1.805
-     - 4.332 / -1.146
-     - 4.739 / -0.778
+     - 3.381 / -2.007
+     - 4.199 / -1.266
+     - 4.656 / -0.853
    * - func
      - ``scan_out[7:4]``
      - ``fclk``
      - 3.943 / 0.000
-     - 1.684 / -2.044
-     - 2.510 / -1.296
-     - 2.967 / -0.883
+     - 1.750 / -1.984
+     - 2.552 / -1.257
+     - 3.005 / -0.848
    * - shift
      - ``ahb_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.110 / 2.813
-     - 11.964 / 1.775
-     - 11.337 / 1.209
+     - 13.102 / 2.807
+     - 11.959 / 1.771
+     - 11.325 / 1.198
    * - shift
      - ``fab_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.110 / 2.813
-     - 11.964 / 1.775
-     - 11.337 / 1.209
+     - 13.102 / 2.807
+     - 11.959 / 1.771
+     - 11.325 / 1.198
    * - shift
      - ``fclk_rst_n``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.110 / 2.813
-     - 11.964 / 1.775
-     - 11.337 / 1.209
+     - 13.102 / 2.807
+     - 11.959 / 1.771
+     - 11.325 / 1.198
    * - shift
      - ``lclk_rst_n``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.110 / 2.813
-     - 11.964 / 1.775
-     - 11.337 / 1.209
+     - 13.102 / 2.807
+     - 11.959 / 1.771
+     - 11.325 / 1.198
    * - shift
      - ``link_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.110 / 2.813
-     - 11.964 / 1.775
-     - 11.337 / 1.209
+     - 13.102 / 2.807
+     - 11.959 / 1.771
+     - 11.325 / 1.198
    * - shift
      - ``scan_en``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.110 / 2.813
-     - 11.964 / 1.775
-     - 11.337 / 1.209
+     - 13.102 / 2.807
+     - 11.959 / 1.771
+     - 11.325 / 1.198
    * - shift
      - ``scan_in[7:0]``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.110 / 2.813
-     - 11.964 / 1.775
-     - 11.337 / 1.209
+     - 13.102 / 2.807
+     - 11.959 / 1.771
+     - 11.325 / 1.198
    * - shift
      - ``test_mode``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.110 / 2.813
-     - 11.964 / 1.775
-     - 11.337 / 1.209
+     - 13.102 / 2.807
+     - 11.959 / 1.771
+     - 11.325 / 1.198
    * - shift
      - ``ahb_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.890 / -2.813
-     - 8.036 / -1.775
-     - 8.663 / -1.209
+     - 6.898 / -2.807
+     - 8.041 / -1.771
+     - 8.675 / -1.198
    * - shift
      - ``fab_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.890 / -2.813
-     - 8.036 / -1.775
-     - 8.663 / -1.209
+     - 6.898 / -2.807
+     - 8.041 / -1.771
+     - 8.675 / -1.198
    * - shift
      - ``link_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.890 / -2.813
-     - 8.036 / -1.775
-     - 8.663 / -1.209
+     - 6.898 / -2.807
+     - 8.041 / -1.771
+     - 8.675 / -1.198
    * - shift
      - ``scan_out[7:0]``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.890 / -2.813
-     - 8.036 / -1.775
-     - 8.663 / -1.209
+     - 6.898 / -2.807
+     - 8.041 / -1.771
+     - 8.675 / -1.198
 
 .. end generated budgets
 
@@ -788,7 +788,7 @@ hold margin than the model asks, or time them flat.
 
 .. begin generated arcs
 
-From run release 1.0, commit 570aae4 (make views-doc).
+From run release 1.1, run r10, commit d49857f (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -800,221 +800,221 @@ From run release 1.0, commit 570aae4 (make views-doc).
      - flat (ns)
      - flat, 5% derates and drivers (ns)
    * - slow
-     - ``link_rx_data[60]``
+     - ``link_rx_data[42]``
      - setup
-     - 0.190
-     - 0.190
-     - 0.468
+     - -0.599
+     - -0.599
+     - -0.454
    * - slow
-     - ``link_rx_data[60]``
+     - ``link_rx_data[42]``
      - hold
-     - -0.078
-     - -0.078
-     - 0.091
+     - 0.710
+     - 0.710
+     - 0.868
    * - slow
-     - ``fab_prb_crd``
+     - ``fab_rsp_data[43]``
      - setup
-     - -0.753
-     - -0.753
-     - -0.623
+     - -0.741
+     - -0.741
+     - -0.585
    * - slow
-     - ``fab_prb_crd``
+     - ``fab_rsp_data[43]``
      - hold
-     - 0.866
-     - 0.866
-     - 1.007
+     - 0.852
+     - 0.852
+     - 1.003
    * - slow
      - ``ahb_hwdata[3]``
      - setup
-     - 0.276
-     - 0.276
-     - 0.479
+     - 0.488
+     - 0.488
+     - 0.730
    * - slow
      - ``ahb_hwdata[3]``
      - hold
-     - 0.906
-     - 0.906
-     - 1.068
+     - 0.640
+     - 0.640
+     - 0.781
    * - slow
      - ``link_ready``
      - clock to output, latest
-     - 3.138
-     - 3.139
-     - 3.325
+     - 3.532
+     - 3.533
+     - 3.743
    * - slow
      - ``link_ready``
      - clock to output, earliest
-     - 3.138
-     - 3.135
-     - 3.005
+     - 3.532
+     - 3.525
+     - 3.379
    * - slow
-     - ``fab_req_data[59]``
+     - ``fab_req_data[17]``
      - clock to output, latest
-     - 3.273
-     - 3.273
-     - 3.469
+     - 2.965
+     - 2.965
+     - 3.146
    * - slow
-     - ``fab_req_data[59]``
+     - ``fab_req_data[17]``
      - clock to output, earliest
-     - 3.273
-     - 3.264
-     - 3.130
+     - 2.965
+     - 2.931
+     - 2.814
    * - slow
      - ``ahb_hrdata[0]``
      - clock to output, latest
-     - 3.046
-     - 3.047
-     - 3.232
+     - 2.905
+     - 2.906
+     - 3.083
    * - slow
      - ``ahb_hrdata[0]``
      - clock to output, earliest
-     - 3.046
-     - 3.024
-     - 2.902
+     - 2.905
+     - 2.884
+     - 2.769
    * - typ
+     - ``link_rx_data[63]``
+     - setup
+     - -0.427
+     - -0.427
+     - -0.294
+   * - typ
+     - ``link_rx_data[63]``
+     - hold
+     - 0.491
+     - 0.491
+     - 0.563
+   * - typ
+     - ``fab_req_crd_np``
+     - setup
+     - -0.510
+     - -0.510
+     - -0.426
+   * - typ
+     - ``fab_req_crd_np``
+     - hold
+     - 0.578
+     - 0.578
+     - 0.671
+   * - typ
+     - ``ahb_hwdata[3]``
+     - setup
+     - 0.222
+     - 0.222
+     - 0.367
+   * - typ
+     - ``ahb_hwdata[3]``
+     - hold
+     - 0.464
+     - 0.464
+     - 0.554
+   * - typ
+     - ``link_ready``
+     - clock to output, latest
+     - 2.217
+     - 2.217
+     - 2.347
+   * - typ
+     - ``link_ready``
+     - clock to output, earliest
+     - 2.217
+     - 2.209
+     - 2.116
+   * - typ
+     - ``fab_req_data[17]``
+     - clock to output, latest
+     - 1.857
+     - 1.857
+     - 1.969
+   * - typ
+     - ``fab_req_data[17]``
+     - clock to output, earliest
+     - 1.857
+     - 1.834
+     - 1.759
+   * - typ
+     - ``ahb_hrdata[0]``
+     - clock to output, latest
+     - 1.832
+     - 1.833
+     - 1.944
+   * - typ
+     - ``ahb_hrdata[0]``
+     - clock to output, earliest
+     - 1.832
+     - 1.821
+     - 1.747
+   * - fast
      - ``link_rx_data[60]``
      - setup
-     - 0.028
-     - 0.028
-     - 0.196
-   * - typ
-     - ``link_rx_data[60]``
-     - hold
-     - 0.041
-     - 0.041
-     - 0.151
-   * - typ
-     - ``fab_prb_crd``
-     - setup
-     - -0.501
-     - -0.501
-     - -0.419
-   * - typ
-     - ``fab_prb_crd``
-     - hold
-     - 0.570
-     - 0.570
-     - 0.658
-   * - typ
-     - ``ahb_hwdata[3]``
-     - setup
-     - 0.116
-     - 0.116
-     - 0.240
-   * - typ
-     - ``ahb_hwdata[3]``
-     - hold
-     - 0.619
-     - 0.619
-     - 0.720
-   * - typ
-     - ``link_ready``
-     - clock to output, latest
-     - 1.978
-     - 1.978
-     - 2.094
-   * - typ
-     - ``link_ready``
-     - clock to output, earliest
-     - 1.978
-     - 1.968
-     - 1.885
-   * - typ
-     - ``fab_req_data[59]``
-     - clock to output, latest
-     - 2.040
-     - 2.041
-     - 2.162
-   * - typ
-     - ``fab_req_data[59]``
-     - clock to output, earliest
-     - 2.040
-     - 2.038
-     - 1.954
-   * - typ
-     - ``ahb_hrdata[0]``
-     - clock to output, latest
-     - 1.931
-     - 1.932
-     - 2.048
-   * - typ
-     - ``ahb_hrdata[0]``
-     - clock to output, earliest
-     - 1.931
-     - 1.919
-     - 1.841
-   * - fast
-     - ``link_rx_data[60]``
-     - setup
-     - -0.047
-     - -0.047
-     - 0.061
+     - -0.325
+     - -0.325
+     - -0.208
    * - fast
      - ``link_rx_data[60]``
      - hold
-     - 0.091
-     - 0.091
-     - 0.168
+     - 0.362
+     - 0.362
+     - 0.389
    * - fast
-     - ``fab_prb_crd``
+     - ``fab_req_crd_np``
      - setup
-     - -0.369
-     - -0.369
-     - -0.314
+     - -0.365
+     - -0.365
+     - -0.308
    * - fast
-     - ``fab_prb_crd``
+     - ``fab_req_crd_np``
      - hold
-     - 0.407
-     - 0.407
-     - 0.467
+     - 0.402
+     - 0.402
+     - 0.465
    * - fast
      - ``ahb_hwdata[3]``
      - setup
-     - 0.005
-     - 0.005
-     - 0.085
+     - 0.070
+     - 0.070
+     - 0.162
    * - fast
      - ``ahb_hwdata[3]``
      - hold
-     - 0.452
-     - 0.452
-     - 0.519
+     - 0.348
+     - 0.348
+     - 0.408
    * - fast
      - ``link_ready``
      - clock to output, latest
-     - 1.328
-     - 1.328
-     - 1.405
+     - 1.482
+     - 1.482
+     - 1.567
    * - fast
      - ``link_ready``
      - clock to output, earliest
-     - 1.328
-     - 1.323
-     - 1.266
+     - 1.482
+     - 1.478
+     - 1.414
    * - fast
-     - ``fab_req_data[59]``
+     - ``fab_req_data[17]``
      - clock to output, latest
-     - 1.368
-     - 1.368
-     - 1.447
+     - 1.240
+     - 1.240
+     - 1.313
    * - fast
-     - ``fab_req_data[59]``
+     - ``fab_req_data[17]``
      - clock to output, earliest
-     - 1.368
-     - 1.366
-     - 1.307
+     - 1.240
+     - 1.228
+     - 1.176
    * - fast
-     - ``ahb_hrdata[0]``
+     - ``ahb_hreadyout``
      - clock to output, latest
-     - 1.302
-     - 1.303
-     - 1.379
+     - 1.223
+     - 1.224
+     - 1.296
    * - fast
-     - ``ahb_hrdata[0]``
+     - ``ahb_hreadyout``
      - clock to output, earliest
-     - 1.302
-     - 1.293
-     - 1.238
+     - 1.223
+     - 1.212
+     - 1.161
 
 .. end generated arcs
 
@@ -1027,7 +1027,7 @@ between the SRAM macros. The chip's TopMetal2 straps cross the stripes east-west
 
 .. begin generated supply
 
-From run release 1.0, commit 570aae4 (make views-doc).
+From run release 1.1, run r10, commit d49857f (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1060,9 +1060,9 @@ adds to it and must be budgeted by the chip. The current is that of the testbenc
 
 .. begin generated power
 
-From run release 1.0, commit 570aae4 (make views-doc).
+From run release 1.1, run r10, commit d49857f (make views-doc).
 
-The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 55.01 mW at 1.20 V.
+The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 56.62 mW at 1.20 V.
 
 .. list-table::
    :header-rows: 1
@@ -1071,11 +1071,11 @@ The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 55.01 mW
      - current (mA)
      - static drop
    * - VDD
-     - 45.8
-     - 1.31 mV (0.109%)
-   * - VSS
-     - 45.8
+     - 47.2
      - 1.18 mV (0.098%)
+   * - VSS
+     - 47.2
+     - 1.24 mV (0.104%)
 
 .. end generated power
 
@@ -1151,7 +1151,7 @@ shift simulation (``make scan-shift-sim``) flushes a pattern through each chain 
 
 .. begin generated scan
 
-From run release 1.0, commit 570aae4 (make views-doc).
+From run release 1.1, run r10, commit d49857f (make views-doc).
 
 .. list-table::
    :header-rows: 1

@@ -144,3 +144,12 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 0 router markers, 0 in the kit's deck
      - 779,432
+   * - release 1.1, ``r10`` (``runs/release_1_1.rst``)
+     - d2d3045
+     - GDS, whole sign-off run on a clean clone of 3241a76 (d49857f by the global-route stage)
+     - +0.019 signed off
+     - 0
+     - +0.079 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 779,403

@@ -7,52 +7,53 @@ writes, reads and probes, collects probe responses with dirty data, and returns 
 to the link. Registers are on an AHB-Lite port on the north edge. The block is one flat level with ten SRAM macros
 (three 256x80 two-port buffers and a 64x64 tag table), full scan in eight chains and clock gating.
 
-![run r9: SRAM macros with halos, cells, and the routed fclk (red) and lclk (blue) trees](runs/route.png)
+![release 1.1: SRAM macros with halos, cells, and the routed fclk (red) and lclk (blue) trees](runs/route.png)
 
-**It is not signed off.** Release 1.0 (commit 570aae4) failed on its clock trees. Since then the global-route stage
-balances the register trees and the macro clock taps are tuned on global routes and trimmed on the routed
-extraction (runs/clock_closure.rst). The first clean run of that flow, run r9 (commit 9496483, runs/r9.rst), passed
-the clocks check and 27 other checks, met every macro clock offset at every corner, and failed the sign-off command
-on one item: three SRAM input pins over their slew limit at slow. The project's skew check fails at slow by 10 ps
-(fclk) and 38 ps (lclk). Both items stand in signoff/pending with their causes. The flow has fixes for both (commits
-3241a76, d49857f and 51b1a02) that have not been through a clean sign-off run.
+**It is not signed off.** Release 1.1 is commit d49857f, built and judged by one `make signoff` on a clean clone
+(run r10, runs/release_1_1.rst). The sign-off command passed 28 checks, the clocks check among them, and failed one
+item: one SRAM address pin over its slew limit at slow and typical. The project's skew check fails on lclk at slow
+(0.655 ns against 0.6 ns); fclk and the other corners pass, and every macro clock offset is within 150 ps of its
+intent at every corner. Both items stand in signoff/pending with their causes and attempts. The flow has a further
+fix for the SRAM pin (d307aa6) that has not been through a clean sign-off run.
 
 ## Targets and results
 
-Figures are from run r9 unless noted; runs are recorded in runs/ (runs/README.rst).
+Figures are from the release 1.1 run (r10) unless noted; runs are recorded in runs/ (runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: electrical (3 SRAM pins' slew at slow) only | r9 |
-| posted-write interval | at most 9.0 lclk cycles | 9.0 | r9, sign-off bench |
-| posted-write latency | at most 15 fclk cycles | 8.78 | r9, sign-off bench |
-| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | r9, sign-off bench |
-| collector stalls, back to back on one tag | 0 | 0 | r9, sign-off bench |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: electrical (1 SRAM pin's slew) only | release 1.1 |
+| posted-write interval | at most 9.0 lclk cycles | 9.0 | release 1.1, sign-off bench |
+| posted-write latency | at most 15 fclk cycles | 8.78 | release 1.1, sign-off bench |
+| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | release 1.1, sign-off bench |
+| collector stalls, back to back on one tag | 0 | 0 | release 1.1, sign-off bench |
 | standard cells at RTL freeze | about 31,000 (estimate) | 20,150 logic cells (21,871 with buffers and ties) at `POSTED_DEPTH` 24 | d2d3045, `make synth` |
-| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | r9 |
-| mutants | sign-off's bars | 29 of 30 (all), 19 of 20 (control); survivors explained in doc/verification.rst | r9 |
-| RTL against netlist | proved | 22,130 of 22,134 points proved; `u_ordering_unit.posted_in_use[1]` to `[4]` rest on 20,000 random cycles | r9, doc/verification.rst |
-| starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 61.9% routed | r9 |
-| setup, func, slow / typical / fast | 0 | +0.178 / +1.272 / +1.891 ns; shift met | r9 |
-| hold | 0 | +0.095 ns func fast, +0.072 ns shift fast | r9 |
-| port registers within the clock window | 0.5 ns of the mean | 0.490 ns at slow | r9 |
-| clock-pin slew at typical | 150 ps | 68.6 ps, none over | r9 |
-| SRAM input slew at slow | the pins' Liberty limit | 3 pins over, worst 0.782 ns against 0.595 ns | r9 |
-| insertion delay at slow | fclk 3.0 ns, lclk 2.7 ns | 2.488 / 2.567 ns | r9, doc/skew_schedule.rst |
-| skew within a domain | 0.6 ns | 0.610 / 0.638 ns at slow; 0.376 / 0.394 ns typical; 0.258 / 0.259 ns fast | r9, doc/skew_schedule.rst |
-| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 13 of 13 within at every corner; eight pins need none | r9, doc/skew_schedule.rst |
-| hold buffers | under 8% of cell area | 2.79% (1339 cells) | r9, doc/skew_schedule.rst |
-| IR drop | 3% per rail | 0.10% | r9 |
-| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | r9 |
-| power on the workload | | 56.6 mW | r9 |
-| scan shift, four-state reset | pass | 8 chains, 6274 flops; pass | r9 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | release 1.1 |
+| mutants | sign-off's bars | 29 of 30 (all), 19 of 20 (control); survivors explained in doc/verification.rst | release 1.1 |
+| RTL against netlist | proved | 22,130 of 22,134 points proved; `u_ordering_unit.posted_in_use[1]` to `[4]` rest on 20,000 random cycles | release 1.1, doc/verification.rst |
+| starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 61.9% routed | release 1.1 |
+| setup, func, slow / typical / fast | 0 | +0.019 / +1.184 / +1.842 ns; shift met | release 1.1 |
+| hold | 0 | +0.096 ns func fast, +0.079 ns shift fast | release 1.1 |
+| port registers within the clock window | 0.5 ns of the mean | 0.242 ns at slow (fclk), 0.180 ns (lclk) | release 1.1 |
+| clock-pin slew at typical | 150 ps | 68.3 ps, none over | release 1.1 |
+| SRAM input slew | the pins' Liberty limit | 1 pin over: 0.883 ns at slow (0.595), 0.516 ns at typical (0.476) | release 1.1 |
+| insertion delay at slow | fclk 3.0 ns, lclk 2.7 ns | 2.472 / 2.585 ns | release 1.1, doc/skew_schedule.rst |
+| skew within a domain | 0.6 ns | 0.593 / 0.655 ns at slow; 0.365 / 0.406 ns typical; 0.250 / 0.264 ns fast | release 1.1, doc/skew_schedule.rst |
+| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 13 of 13 within at every corner; eight pins need none | release 1.1, doc/skew_schedule.rst |
+| hold buffers | under 8% of cell area | 2.78% (1330 cells) | release 1.1, doc/skew_schedule.rst |
+| IR drop | 3% per rail | 0.10% | release 1.1 |
+| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | release 1.1 |
+| power on the workload | | 56.6 mW | release 1.1 |
+| scan shift, four-state reset | pass | 8 chains, 6274 flops; pass | release 1.1 |
 
 ## Releases
 
-Release 1.0 is commit 570aae4: its flow was run once by `make signoff SIGNOFF_ARGS=--record` on a clean clone, in
-65 minutes (runs/release_1_0.rst). It failed the clocks check on four clock pins. Run r9 is not a release, since it
-did not pass; its database is the best routed one so far. The hand-off views and doc/integration.rst are still those
-of release 1.0.
+- Release 1.1 is commit d49857f: one `make signoff SIGNOFF_ARGS=--record` on a clean clone, in 77 minutes
+  (runs/release_1_1.rst, recorded in runs/signoff.csv). The clone was started on 3241a76 and fast-forwarded to
+  d49857f before the one changed file was read. `make views` built the hand-off views from its database
+  (doc/integration.rst), and doc/skew_schedule.rst is from it.
+- Release 1.0 is commit 570aae4 (runs/release_1_0.rst). It failed the clocks check on four clock pins.
+- Run r9 (runs/r9.rst) is the first clean run of the balanced trees, not a release.
 
 ## What is closed
 
@@ -68,20 +69,20 @@ of release 1.0.
 - The routed-design repair reroutes only the nets it changed and keeps the router's minimum-area patches across
   extraction (runs/post_route_repair.rst).
 - Clock trees: diagnosed by level, gate, trunk and row crossing (runs/clock_closure.rst, runs/r7_clock_sinks.rst),
-  and balanced on global routes. No clock pin is over 150 ps at typical, and every macro clock offset is within
-  150 ps of its intent at every corner (run r9). The offsets' reasons are derived again from run r7's slacks
+  and balanced on global routes. No clock pin is over 150 ps at typical, every macro clock offset is within 150 ps
+  of its intent at every corner, and fclk's skew meets 0.6 ns at every corner (release 1.1). The offsets' reasons are derived again from run r7's slacks
   (scripts/skew_intent.csv).
-- Hand-off views by `make views`, each read back by its own check (doc/integration.rst, release 1.0).
+- Hand-off views by `make views`, each read back by its own check (doc/integration.rst, release 1.1).
 
 ## What is open
 
 Both items are in signoff/pending.
 
-- Three SRAM input pins over their slew limit at slow in r9, behind a hold delay cell placed across a macro row.
-  The ECO now buffers any SRAM pin over 0.5 ns (3241a76).
-- The skew check at slow: 0.610 ns fclk (macro clock pins left on the tree) and 0.638 ns lclk
-  (`u_link_ingress.first_be`) against 0.6 ns. The floor now counts those macro pins (d49857f), and clock gates are
-  moved to their registers before the tree is built (51b1a02).
+- One SRAM address pin over its slew limit (0.883 ns at slow), driven from across the non-posted row by a delay cell
+  that the ECO's own hold repair placed. From d307aa6 the ECO buffers every SRAM pin driven from across a macro row
+  or over 300 um away; that flow has not been through a clean sign-off run.
+- The skew check on lclk at slow: 0.655 ns against 0.6 ns, set by the eight `u_link_ingress.first_be` registers in
+  the channel behind a clock gate above the non-posted row. Four attempts are listed in signoff/pending.
 
 ## Tools
 
