@@ -37,7 +37,7 @@ All of the tree fixes run in ``flow/clock_balance.tcl``, the global-route stage'
 sign-off's wire scale, before the stage's own routing and repair.
 
 0. Before the tree is built, a clock gate whose registers' centre is across a macro row or over 200 um away is
-   moved to that centre (``flow/cts.tcl``, after run r9).
+   moved to that centre (``flow/cts.tcl``, after run r9). It did not move the gate that sets lclk's skew.
 1. Each clock net that crosses a macro row gets a buffer in the gap on its loads' side (23 nets in trial ``tG``).
 2. Trunk registers and registers over 150 um from their driver get a local buffer, shared within 60 um (383).
 3. Leaves more than 0.25 ns later than their domain's median move their driver's input to an earlier node of the
@@ -95,6 +95,14 @@ Trials
      - all of the above, clean sign-off run
      - signed off: skew 0.610 / 0.638 ns, 0 clock pins over 150 ps, 13 of 13 offsets within 150 ps at every corner;
        three SRAM pins over their slew limit
+   * - release 1.1, ``r10`` (``runs/release_1_1.rst``)
+     - the floor counts the macro pins left on the tree
+     - signed off: skew 0.593 / 0.655 ns; fclk meets 0.6 ns at every corner, lclk misses at slow on
+       ``u_link_ingress.first_be``
+   * - ``rc7``, stopped at global route
+     - clock gates moved to their registers' centre
+     - global-route results identical to r10: the ``first_be`` gate also clocks two registers above the row, so the
+       centre of its ten registers lies on the row's edge and the gate stays where it was
 
 What failed or went unchecked
 -----------------------------
