@@ -37,7 +37,7 @@ All of the tree fixes run in ``flow/clock_balance.tcl``, the global-route stage'
 sign-off's wire scale, before the stage's own routing and repair.
 
 0. Before the tree is built, a clock gate whose registers' centre is across a macro row or over 200 um away is
-   moved to that centre (``flow/cts.tcl``, after run r9). It did not move the gate that sets lclk's skew.
+   moved to that centre (``flow/cts.tcl``, after run r9). The tree stage's database shows no gate moved (``rc7``).
 1. Each clock net that crosses a macro row gets a buffer in the gap on its loads' side (23 nets in trial ``tG``).
 2. Trunk registers and registers over 150 um from their driver get a local buffer, shared within 60 um (383).
 3. Leaves more than 0.25 ns later than their domain's median move their driver's input to an earlier node of the
@@ -101,8 +101,9 @@ Trials
        ``u_link_ingress.first_be``
    * - ``rc7``, stopped at global route
      - clock gates moved to their registers' centre
-     - global-route results identical to r10: the ``first_be`` gate also clocks two registers above the row, so the
-       centre of its ten registers lies on the row's edge and the gate stays where it was
+     - the hook reported 51 gates moved, but the tree stage's database holds every clock gate where placement put
+       it and the global-route results equal r10's. The cause was not found. The ``first_be`` gate also clocks two
+       registers above the row, so the centre of its ten registers lies on the row's lower edge
 
 What failed or went unchecked
 -----------------------------

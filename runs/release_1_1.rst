@@ -5,8 +5,8 @@ One ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 3241a76, a
 ended 09:58 (77 minutes: flow to GDS about 52, ``signoff run`` about 23, the own checks 2). Its global-route stage
 was running when the clone was fast-forwarded to d49857f, whose only change is ``flow/clock_floor.tcl``, read at the
 end of that stage; the run is that of d49857f. The pending list was empty. A second clean run of 51b1a02 (clock
-gates moved before the tree) gave the same global-route results and was stopped: the gate of
-``u_link_ingress.first_be`` also clocks two registers above the non-posted row, so its centre did not move it.
+gates moved before the tree) gave the same global-route results and was stopped: its tree stage's database holds
+every clock gate where placement put it, and the cause was not found.
 
 Release 1.1 is d49857f, and it is not signed off.
 
