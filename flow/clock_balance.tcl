@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 set block [ord::get_db_block]
 set balance_corner slow
 set band_width 0.35e-9
@@ -9,165 +7,7 @@ set local_span [ord::microns_to_dbu 60]
 set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
 set local_master [[ord::get_db] findMaster sg13g2_buf_4]
 
-# GLOBAL ROUTES
-# After the first global route, every edit is routed incrementally: a full
-# global route of an edited design leaves pins without routes. The stage's
-# own global route follows only once the parasitics are back on placement.
-set ::iocb_routed 0
-proc ::iocb_global_estimate {} {
-  if {$::iocb_routed} {
-    global_route -end_incremental -allow_congestion
-  } else {
-    global_route -allow_congestion
-    set ::iocb_routed 1
-  }
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-
-proc ::iocb_output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-# The clock input of a tree buffer or clock gate. Nets that the wire repair
-# made on the tree are not always of clock type, so the pin is found by name.
-proc ::iocb_clock_input {inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match *lgcp* $master]} {
-    return [$inst findITerm CLK]
-  }
-  if {[string match sg13g2_buf* $master]} {
-    return [$inst findITerm A]
-  }
-  return "NULL"
-}
-
-proc ::iocb_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc ::iocb_pin_name {iterm} {
-  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-# TREE WALK
-# Leaf nets of each domain, from its test clock mux down through buffers and
-# clock gates, with the register clock pins that each one drives. A net that
-# drives both buffers and registers is a trunk.
-proc ::iocb_leaf_nets {clock} {
-  set block [ord::get_db_block]
-  set mux [$block findInst u_${clock}_mux.u_cell]
-  set queue [list [::iocb_output_net $mux]]
-  set leaves {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set registers {}
-    set branches 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      set name [$master getName]
-      if {[string match sg13g2_buf* $name] || [string match *lgcp* $name]} {
-        set out [::iocb_output_net $inst]
-        if {$out ne "NULL" && [llength [$out getITerms]] > 1} {
-          lappend queue $out
-          incr branches
-        }
-      } elseif {[$master isSequential]} {
-        lappend registers $iterm
-      }
-    }
-    if {[llength $registers]} {
-      dict set leaves [$net getName] [list $registers $branches]
-    }
-  }
-  return $leaves
-}
-
-# Every net of a domain's tree with the clock gate above it, if any, and its
-# driver
-proc ::iocb_tree_nets {clock} {
-  set block [ord::get_db_block]
-  set mux [$block findInst u_${clock}_mux.u_cell]
-  set queue [list [list [::iocb_output_net $mux] root]]
-  set nets {}
-  while {[llength $queue]} {
-    set queue [lassign $queue entry]
-    lassign $entry net gate
-    set driver [::iocb_driver $net]
-    dict set nets [$net getName] [list $gate $driver]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      set out [::iocb_output_net $inst]
-      if {$out eq "NULL"} {
-        continue
-      }
-      if {[string match sg13g2_buf* $name]} {
-        lappend queue [list $out $gate]
-      } elseif {[string match *lgcp* $name]} {
-        lappend queue [list $out [$inst getName]]
-      }
-    }
-  }
-  return $nets
-}
-
-proc ::iocb_pin_arrival {iterm clock} {
-  set pin [sta::find_pin [::iocb_pin_name $iterm]]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times $clock $::iocb_balance_corner]} {
-    return ""
-  }
-  return [dict get $times $clock $::iocb_balance_corner]
-}
-
-# Rising-edge arrival of every register clock pin at the balancing corner
-proc ::iocb_register_arrivals {} {
-  set arrivals {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      if {[dict exists $corners $::iocb_balance_corner]} {
-        dict set arrivals $clock [sta::get_full_name $pin] [dict get $corners $::iocb_balance_corner]
-      }
-    }
-  }
-  return $arrivals
-}
-set ::iocb_balance_corner $balance_corner
-
-proc ::iocb_leaf_arrival {arrivals clock registers} {
-  set times {}
-  foreach iterm $registers {
-    set name [::iocb_pin_name $iterm]
-    if {[dict exists $arrivals $clock $name]} {
-      lappend times [dict get $arrivals $clock $name]
-    }
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
+source [file join $::env(IOCB_FLOW_DIR) clock_tree.tcl]
 
 set_propagated_clock [all_clocks]
 
@@ -299,7 +139,8 @@ utl::info FLW 940 "$local_index local clock buffers for distant and trunk regist
 
 # LATE LEAVES
 # A leaf far later than its domain's median, such as one hung from a node
-# above a macro row and reached through a gap, moves its driver's input to an
+# above a macro row and reached through a gap, or a macro clock pin left on
+# the tree, moves its driver's input to an
 # earlier node of the same gate's tree, which brings the leaf closest to the
 # median. A tap beyond 300 um is reached through repeaters every 300 um along
 # the path round the macro rows. Padding cannot mend such a leaf.
@@ -324,6 +165,30 @@ foreach clock {fclk lclk} {
   set sorted [lsort -real [dict values $times]]
   set middle [lindex $sorted [expr {[llength $sorted] / 2}]]
   set tree [::iocb_tree_nets $clock]
+  # A macro clock pin left on the tree counts as a leaf of its own net. The
+  # south band's pins scheduled at zero hung 15 levels down behind the tree
+  # builder's delay buffers and came out 0.31 to 0.40 ns after the fclk mean
+  # at slow, later than any register (run rc8).
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match *_CLK [[$iterm getMTerm] getName]]
+          || ![dict exists $tree [$net getName]]} {
+        continue
+      }
+      set driver [::iocb_driver $net]
+      if {$driver eq "NULL" || [string match macro_clock_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set time [::iocb_pin_arrival $iterm $clock]
+      if {$time ne "" && (![dict exists $times [$net getName]] || $time > [dict get $times [$net getName]])} {
+        dict set times [$net getName] $time
+      }
+    }
+  }
   set node_times {}
   dict for {net_name node} $tree {
     set time [::iocb_pin_arrival [lindex $node 1] $clock]

@@ -52,7 +52,10 @@ foreach clock {fclk lclk} {
   # The tree builder ignores set_clock_latency on pins. A pin with a scheduled
   # offset is taken off the tree here and hung on it early by
   # clock_offsets.tcl; a pin scheduled at zero stays on the tree, which
-  # balances it with the registers.
+  # balances it with the registers. Taken off the tree and hung at zero, the
+  # south band's pins missed their intent by up to 0.68 ns on global routes
+  # (run cts2), so they stay on it, and clock_balance.tcl moves those that
+  # come out late to earlier nodes as it does late register leaves.
   set tree [[output_iterm $mux] getNet]
   foreach iterm [$tree getITerms] {
     set inst [$iterm getInst]
@@ -60,7 +63,10 @@ foreach clock {fclk lclk} {
       continue
     }
     set sink "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {[dict exists $scheduled $sink] && [dict get $scheduled $sink] == 0.0} {
+    if {![dict exists $scheduled $sink]} {
+      utl::error FLW 924 "$sink has no scheduled offset in [file tail $::env(IOCB_SKEW_INTENT)]"
+    }
+    if {[dict get $scheduled $sink] == 0.0} {
       continue
     }
     lappend ::iocb_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] $clock [$tree getName]]
@@ -69,42 +75,116 @@ foreach clock {fclk lclk} {
 }
 utl::info FLW 921 "[llength $::iocb_macro_clock_pins] macro clock pins taken off the trees"
 
-# CLOCK GATES BESIDE THEIR REGISTERS
+# CLOCK GATES ON EACH SIDE OF A MACRO ROW
 # Placement puts a clock gate near its enable logic, which can lie across a
-# macro row from the registers that the gate clocks. The gate of
-# u_link_ingress.first_be stood above the non-posted row, its registers in
-# the channel below, and that branch arrived 0.44 ns after the lclk mean at
-# slow (run r9). A gate whose registers' centre lies across a macro row, or
-# more than 200 um from it, is moved to that centre before the tree is built,
-# so that its branch starts among its registers.
+# macro row from some of the registers that the gate clocks. The gate of
+# u_link_ingress.first_be (_30304_) stood above the non-posted row with two
+# of its registers, the other eight in the channel below, and that branch
+# reached the channel through the row's west slot, 0.47 ns after the lclk
+# mean at slow (release 1.1). Moving the gate to its registers' centre put
+# it inside the row, and legalization put it back above (run rc8). So a
+# gate whose registers lie on both sides of a macro row is cloned: each
+# side's registers get a gate of their own, with the same clock, enable and
+# scan-enable nets, so that the tree reaches each group on its own side
+# and the function is unchanged (sign-off's equiv and rtl checks prove clock
+# gates as enables). A gate, first or cloned, whose group's centre lies
+# more than 200 um from it is moved to that centre before the tree is built.
 source [file join $::env(IOCB_FLOW_DIR) clock_paths.tcl]
+# Rows that span over half the core's width divide it into sides.
+set ::iocb_dividing_rows {}
+dict for {band spans} $::iocb_rows {
+  set width 0
+  foreach span $spans {
+    lassign $span low high
+    set width [expr {$width + $high - $low}]
+  }
+  if {$width > [$core dx] / 2} {
+    lappend ::iocb_dividing_rows $band
+  }
+}
+proc ::iocb_side {y} {
+  set side 0
+  foreach band $::iocb_dividing_rows {
+    if {$y >= [lindex $band 1]} {
+      incr side
+    }
+  }
+  return $side
+}
 set gate_reach [ord::microns_to_dbu 200]
 set moved_gates 0
+set cloned_gates 0
+set clones 0
 foreach inst [$block getInsts] {
-  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {![string match *lgcp* [$master getName]]} {
     continue
   }
-  set out [[output_iterm $inst] getNet]
-  set xs {}
-  set ys {}
+  set gate_out [output_iterm $inst]
+  set out [$gate_out getNet]
+  set groups {}
   foreach iterm [$out getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     lassign [$iterm getAvgXY] - x y
-    lappend xs $x
-    lappend ys $y
+    dict lappend groups [::iocb_side $y] $iterm
   }
-  if {![llength $xs]} {
+  if {![dict size $groups]} {
     continue
   }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  lassign [[output_iterm $inst] getAvgXY] - gate_x gate_y
-  if {[llength [::iocb_path $gate_x $gate_y $x $y]] <= 2 && [::iocb_distance $gate_x $gate_y $x $y] <= $gate_reach} {
-    continue
+  # The gate keeps the side with most registers.
+  set keep ""
+  dict for {side iterms} $groups {
+    if {$keep eq "" || [llength $iterms] > [llength [dict get $groups $keep]]} {
+      set keep $side
+    }
   }
-  $inst setLocation $x $y
-  incr moved_gates
+  if {[dict size $groups] > 1} {
+    incr cloned_gates
+  }
+  dict for {side iterms} $groups {
+    set gate $inst
+    if {$side != $keep} {
+      set gate [odb::dbInst_create $block $master "clock_gate_clone_$clones"]
+      set gate_net [odb::dbNet_create $block "clock_gate_clone_$clones"]
+      $gate_net setSigType [$out getSigType]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal]} {
+          continue
+        }
+        [$gate findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+      [$gate findITerm [[$gate_out getMTerm] getName]] connect $gate_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $gate_net
+      }
+      $gate setLocation {*}[$inst getLocation]
+      $gate setPlacementStatus PLACED
+      utl::info FLW 923 "[$inst getName]: [llength $iterms] of its registers on side $side of the macro rows\
+        get clock_gate_clone_$clones"
+      incr clones
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [[output_iterm $gate] getAvgXY] - gate_x gate_y
+    if {$gate eq $inst && [::iocb_side $gate_y] == $side && [::iocb_distance $gate_x $gate_y $x $y] <= $gate_reach} {
+      continue
+    }
+    $gate setLocation $x $y
+    if {$gate eq $inst} {
+      incr moved_gates
+    }
+  }
 }
-utl::info FLW 922 "$moved_gates clock gates moved to the centre of their registers"
+utl::info FLW 922 "$cloned_gates clock gates cloned across macro rows ($clones clones),\
+  $moved_gates more moved to the centre of their registers"

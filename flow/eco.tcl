@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] eco_wires.tcl]
+source [file join $::env(IOCB_FLOW_DIR) clock_tree.tcl]
+source [file join $::env(IOCB_FLOW_DIR) clock_paths.tcl]
 
 # ROUTED PARASITICS
 # read_spef gives the resizer no parasitics source, so the nets that it changes
@@ -14,26 +16,38 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# CELLS AND NETS BEFORE REPAIR
-set block [ord::get_db_block]
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] \
-    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set pins_before [$net getName] [lsort $pins]
+# CELLS AND NETS
+# The state of every cell (master, place, orientation) and the pins of every
+# net, to find what an edit changed.
+proc iocb_cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  return $states
 }
+proc iocb_net_pins {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+      }
+      dict set found [$net getName] [lsort $pins]
+    }
+  }
+  return $found
+}
+set block [ord::get_db_block]
+set cells_start [iocb_cell_states]
+set cells_before $cells_start
+set pins_before [iocb_net_pins]
+set rerouted {}
 
 # REPAIR
 # The route stage drops the flow's slack margins, so they come under names of
@@ -44,6 +58,11 @@ global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin $::env(IOCB_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(IOCB_HOLD_MARGIN) -verbose
+# The nets that the hold repair made get the same slew, capacitance and wire
+# repair as the rest. A delay cell that it placed above the non-posted row
+# drove an SRAM address pin on the row's lower edge through a gap, 0.883 ns
+# at slow against the pin's 0.595 ns (release 1.1).
+repair_design_helper
 
 # MACRO CLOCK TRIM
 # The taps were chosen on global routes. On the routed extraction, a macro
@@ -133,6 +152,173 @@ foreach buffer [$block getInsts] {
 }
 puts "ECO macro clock trim: $resized chain cells resized"
 
+# REGISTER LEAF TRIM
+# Global routes read the register trees about 15% slower than the routed
+# extraction, and the lclk spread grew 0.2 ns from the last global route to
+# the routed wires (release 1.1). On the routed extraction at slow, each
+# domain's register leaves are brought into a window of 0.50 ns, counting
+# the macro clock pins left on the tree as sinks too. First, a leaf whose
+# latest register lies more than 0.50 ns after the domain's earliest sink
+# gets its driver made larger one step at a time (sg13g2_buf_2, buf_4,
+# buf_8, buf_16); then a leaf whose earliest register lies more than 0.50 ns
+# before the domain's latest sink gets it made smaller.
+# A step stands only if it moves the leaf toward the window without taking
+# any of its registers past the domain's other end, its clock pins stay at
+# or under 130 ps at slow, the setup slack at its registers' outputs stays at
+# or over 0.06 ns (or does not fall) and the hold slack at their data inputs
+# stays at or over 0.03 ns (or does not fall). A leaf driver that also drives
+# further tree buffers is a trunk and is left as it is.
+set leaf_span 0.50e-9
+set leaf_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc ::iocb_leaf_state {registers clock} {
+  sta::worst_slack_cmd max
+  set times {}
+  set slew 0.0
+  set setup 1e9
+  set hold 1e9
+  foreach iterm $registers {
+    set time [::iocb_pin_arrival $iterm $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+    set pin [sta::find_pin [::iocb_pin_name $iterm]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+    foreach other [[$iterm getInst] getITerms] {
+      set name [[$other getMTerm] getName]
+      if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set other_pin [sta::find_pin [::iocb_pin_name $other]]
+      if {[$other isOutputSignal]} {
+        set slack [get_property $other_pin slack_max]
+        if {$slack ne "" && $slack < $setup} {
+          set setup $slack
+        }
+      } elseif {$name eq "D"} {
+        set slack [get_property $other_pin slack_min]
+        if {$slack ne "" && $slack < $hold} {
+          set hold $slack
+        }
+      }
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $slew $setup $hold]
+}
+# Steps a leaf's driver toward a bound: up (larger, earlier) while its latest
+# register is after the bound, down (smaller, later) while its earliest is
+# before it; the other end must not pass the limit. Returns the steps taken.
+proc ::iocb_trim_leaf {buffer registers clock direction bound limit} {
+  set steps 0
+  set state [::iocb_leaf_state $registers $clock]
+  set touch [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  while {1} {
+    lassign $state earliest latest - setup hold
+    set index [lsearch $::iocb_leaf_steps [[$buffer getMaster] getName]]
+    set next_index [expr {$direction eq "up" ? $index + 1 : $index - 1}]
+    if {$index < 0 || $next_index < 0 || $next_index >= [llength $::iocb_leaf_steps]} {
+      break
+    }
+    if {($direction eq "up" && $latest <= $bound) || ($direction eq "down" && $earliest >= $bound)} {
+      break
+    }
+    set master [[$buffer getMaster] getName]
+    replace_cell [$buffer getName] [lindex $::iocb_leaf_steps $next_index]
+    lassign [::iocb_leaf_state $registers $clock] next_earliest next_latest next_slew next_setup next_hold
+    if {$direction eq "up"} {
+      set worse [expr {$next_latest >= $latest || $next_earliest < $limit}]
+    } else {
+      set worse [expr {$next_earliest <= $earliest || $next_latest > $limit}]
+    }
+    if {$worse || $next_slew > 0.130 || ($next_setup < 0.06 && $next_setup < $setup)
+        || ($next_hold < 0.03 && $next_hold < $hold)} {
+      replace_cell [$buffer getName] $master
+      break
+    }
+    set state [list $next_earliest $next_latest $next_slew $next_setup $next_hold]
+    incr steps
+  }
+  $buffer setDoNotTouch $touch
+  return $steps
+}
+set ::iocb_leaf_steps $leaf_steps
+# Arrivals of a domain's sinks at slow: its registers and the macro clock
+# pins left on its tree, which the skew counts as well.
+proc ::iocb_domain_times {clock} {
+  set times [dict values [dict get [::iocb_register_arrivals] $clock]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match *_CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set driver [::iocb_driver $net]
+      if {$driver eq "NULL" || [string match macro_clock_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set time [::iocb_pin_arrival $iterm $clock]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  return $times
+}
+set leaf_trimmed 0
+set leaf_resized 0
+foreach clock {fclk lclk} {
+  foreach direction {up down} {
+    set times [::iocb_domain_times $clock]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$direction eq "up"} {
+      set bound [expr {$earliest + $leaf_span}]
+      set limit $earliest
+    } else {
+      set bound [expr {$latest - $leaf_span}]
+      set limit $latest
+    }
+    utl::info FLW 970 [format "%s on the routed extraction at slow: sinks %.3f to %.3f ns, leaves %s to %.3f ns" \
+      $clock [expr {1e9 * $earliest}] [expr {1e9 * $latest}] [expr {$direction eq "up" ? "down" : "up"}] \
+      [expr {1e9 * $bound}]]
+    dict for {net_name leaf} [::iocb_leaf_nets $clock] {
+      lassign $leaf registers branches
+      set driver [::iocb_driver [$block findNet $net_name]]
+      if {$driver eq "NULL" || $branches} {
+        continue
+      }
+      set state [::iocb_leaf_state $registers $clock]
+      if {$state eq ""} {
+        continue
+      }
+      lassign $state first_earliest first_latest
+      if {($direction eq "up" && $first_latest <= $bound) || ($direction eq "down" && $first_earliest >= $bound)} {
+        continue
+      }
+      set buffer [$driver getInst]
+      set steps [::iocb_trim_leaf $buffer $registers $clock $direction $bound $limit]
+      lassign [::iocb_leaf_state $registers $clock] last_earliest last_latest
+      if {$steps} {
+        incr leaf_trimmed
+        incr leaf_resized $steps
+      }
+      utl::info FLW 971 [format "%s leaf %s (%d registers): %.3f to %.3f ns, %.3f to %.3f ns after %d steps to %s" \
+        $clock $net_name [llength $registers] [expr {1e9 * $first_earliest}] [expr {1e9 * $first_latest}] \
+        [expr {1e9 * $last_earliest}] [expr {1e9 * $last_latest}] $steps [[$buffer getMaster] getName]]
+    }
+  }
+  set times [::iocb_domain_times $clock]
+  utl::info FLW 972 [format "%s after the leaf trim: sinks %.3f to %.3f ns at slow" $clock \
+    [expr {1e9 * [tcl::mathfunc::min {*}$times]}] [expr {1e9 * [tcl::mathfunc::max {*}$times]}]]
+}
+utl::info FLW 973 "$leaf_trimmed leaves trimmed, $leaf_resized resizing steps"
+
 # CLOCK PIN SLEW
 # Sign-off holds register clock pins to 150 ps at typical, where slews run 15
 # to 30% under those at slow on the routed clock nets. A pin over 150 ps at
@@ -181,126 +367,230 @@ dict for {net_name iterms} $slow_pins {
 puts "ECO clock pin slew: [dict size $slow_pins] nets with register clock pins over 150 ps at slow,\
   $clock_buffers buffers added"
 
-# SRAM INPUT SLEW
-# The hold repair can place a delay cell across a macro row from the SRAM pin
-# that it drives: hold14637 above the non-posted row drove B_ADDR[4] on the
-# row's lower edge through a gap, 0.782 ns at slow against the pin's 0.595
-# ns. An SRAM data or control pin over 0.5 ns at slow gets a buffer of its
-# own beside it. So does a pin whose driver stands across a macro row or
-# more than 300 um away: a delay cell added by this repair has no extracted
-# wire yet, and B_ADDR[4] reached 0.883 ns once routed (release 1.1 run).
-source [file join $::env(IOCB_FLOW_DIR) clock_paths.tcl]
-set sram_slew_limit 0.5 ;# ns
-set sram_reach [ord::microns_to_dbu 300]
-set sram_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+# LEGALIZE AND ROUTE THE CHANGES
+# Unchanged cells are locked while the changed ones are legalized. A net is
+# routed again when its pins, or their cells' masters or places, differ from
+# the last routed state; any wire that the router would misread is routed
+# again as well. The nets are extracted again after each route.
+proc iocb_route_changes {cells_before pins_before label} {
+  set block [ord::get_db_block]
+  set changed_cells {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      dict set changed_cells $name 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set reroute {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
       continue
     }
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL" || $pin eq ""} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - x y
-    set far 0
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [$driver getAvgXY] - driver_x driver_y
-        set far [expr {[llength [::iocb_path $driver_x $driver_y $x $y]] > 2
-          || [::iocb_distance $driver_x $driver_y $x $y] > $sram_reach}]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getName]
+      lappend pins "$cell/[[$iterm getMTerm] getName]"
+      if {[dict exists $changed_cells $cell]} {
+        set moved 1
       }
     }
-    if {!$far && [get_property $pin slew_max] <= $sram_slew_limit} {
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    set name [$net getName]
+    if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+      dict set reroute $name $net
+    }
+  }
+  set changed_nets [dict size $reroute]
+  foreach net [iocb_unreadable_nets] {
+    dict set reroute [$net getName] $net
+  }
+  puts "ECO $label: [dict size $reroute] nets routed again, $changed_nets changed and\
+    [expr {[dict size $reroute] - $changed_nets}] more with an unreadable wire,\
+    [dict size $changed_cells] changed cells"
+  dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  if {[dict size $reroute] > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+    if {[repair_antennas]} {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+    }
+  }
+  iocb_extract $::iocb_eco_spef
+  return [dict keys $reroute]
+}
+
+set rerouted [iocb_route_changes $cells_before $pins_before "repair and clock trims"]
+
+# ROUTED SLEW AND CAPACITANCE
+# Placement estimates read a new net's wire short where the router takes it
+# round a macro row. On the routed extraction, every pin over 90% of its slew
+# limit (the flow's 0.6 ns or a tighter Liberty limit, such as the SRAM
+# inputs' 0.595 ns) and every driver over its capacitance limit is repaired:
+# a driver other than a strong buffer gets an sg13g2_buf_8 beside it that
+# takes over its net, and a strong buffer's net gets one beside the pins
+# that are over, shared by those within 60 um. Only the changed nets are
+# routed and extracted again, until none is over, at most three times.
+set flow_slew_limit 0.6
+set limit_ratio 0.9
+set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
+set limit_span [ord::microns_to_dbu 60]
+set limit_buffers 0
+proc ::iocb_over_limits {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set over {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)$} $line - name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 974 "limit report names $name, which is no pin"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict lappend over [$net getName] $iterm
+      }
+    } elseif {[regexp {VIOLATED} $line]} {
+      utl::error FLW 975 "limit report line not read: $line"
+    }
+  }
+  return $over
+}
+for {set round 0} {1} {incr round} {
+  set_max_transition [expr {$limit_ratio * $flow_slew_limit}] [current_design]
+  set over [::iocb_over_limits]
+  if {[dict size $over] && $round == 3} {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set_max_transition $flow_slew_limit [current_design]
+  puts "ECO routed limits round $round: [dict size $over] nets over 90% of a slew or capacitance limit"
+  if {![dict size $over]} {
+    break
+  }
+  if {$round == 3} {
+    utl::warn FLW 976 "[dict size $over] nets still over 90% of a slew or capacitance limit after three rounds"
+    break
+  }
+  set cells_before [iocb_cell_states]
+  set pins_before [iocb_net_pins]
+  global_route -start_incremental
+  dict for {net_name iterms} $over {
+    set net [$block findNet $net_name]
+    set driver [::iocb_driver $net]
+    if {$driver eq "NULL"} {
+      puts "ECO routed limits: $net_name has no cell driver, left as it is"
       continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco_sram_buffer_$sram_buffers"]
+    set driver_master [[[$driver getInst] getMaster] getName]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set names {}
+    foreach iterm $iterms {
+      lappend names [::iocb_pin_name $iterm]
+    }
+    if {[lsearch -exact {sg13g2_buf_8 sg13g2_buf_16} $driver_master] < 0} {
+      lassign [$driver getAvgXY] - x y
+      set group $loads
+      set where "beside its driver [[$driver getInst] getName] ($driver_master)"
+    } else {
+      set seed ""
+      foreach iterm $iterms {
+        if {![$iterm isOutputSignal]} {
+          set seed $iterm
+          break
+        }
+      }
+      if {$seed eq ""} {
+        puts "ECO routed limits: $net_name is over at its driver $driver_master, left as it is"
+        continue
+      }
+      lassign [$seed getAvgXY] - x y
+      set group {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] - load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) <= $limit_span} {
+          lappend group $iterm
+        }
+      }
+      set where "beside its pins over the limit"
+    }
+    set buffer [odb::dbInst_create $block $strong_master "eco_limit_buffer_$limit_buffers"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block "eco_sram_$sram_buffers"]
-    $iterm disconnect
-    $iterm connect $buffered
+    set buffered [odb::dbNet_create $block "eco_limit_$limit_buffers"]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
-    incr sram_buffers
+    puts "ECO routed limits: $net_name ([join $names {, }]) buffered $where, [llength $group] loads"
+    incr limit_buffers
   }
+  lappend rerouted {*}[iocb_route_changes $cells_before $pins_before "routed limits round $round"]
 }
-puts "ECO SRAM input slew: $sram_buffers buffers for SRAM pins over 0.5 ns at slow or driven from far"
-
-# LEGALIZE AROUND UNCHANGED CELLS
-set changed_cells {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    dict set changed_cells $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-# A net keeps its wire when its pins and their cells' masters and places are
-# as before.
-set reroute {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set cell [[$iterm getInst] getName]
-    lappend pins "$cell/[[$iterm getMTerm] getName]"
-    if {[dict exists $changed_cells $cell]} {
-      set moved 1
+# CHANGES BY KIND
+set cells_end [iocb_cell_states]
+set added {}
+set resized 0
+set moved 0
+set removed 0
+dict for {name state} $cells_end {
+  if {![dict exists $cells_start $name]} {
+    regsub {_?[0-9]+$} $name {} kind
+    dict incr added $kind
+  } else {
+    lassign [dict get $cells_start $name] master location orient
+    lassign $state end_master end_location end_orient
+    if {$master ne $end_master} {
+      incr resized
+    }
+    if {$location ne $end_location} {
+      incr moved
     }
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  set name [$net getName]
-  if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
-    dict set reroute $name $net
+}
+dict for {name state} $cells_start {
+  if {![dict exists $cells_end $name]} {
+    incr removed
   }
 }
-set changed_nets [dict size $reroute]
-# Any wire that the router would misread is routed again as well.
-foreach net [iocb_unreadable_nets] {
-  dict set reroute [$net getName] $net
+set added_total 0
+set kinds {}
+foreach kind [lsort [dict keys $added]] {
+  incr added_total [dict get $added $kind]
+  lappend kinds "$kind [dict get $added $kind]"
 }
-puts "ECO reroutes [dict size $reroute] nets: $changed_nets changed,\
-  [expr {[dict size $reroute] - $changed_nets}] more with an unreadable wire,\
-  [dict size $changed_cells] changed cells"
-dict for {name net} $reroute {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# REROUTE
-global_connect
-global_route -end_incremental
-if {[dict size $reroute] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-  if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-  }
-}
+puts "ECO changes: $added_total cells added ([join $kinds {, }]), $removed removed, $resized resized,\
+  $moved moved, [llength [lsort -unique $rerouted]] nets routed again"
 
 # RESULT
-iocb_extract $::iocb_eco_spef
 puts "ECO after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
