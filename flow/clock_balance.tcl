@@ -139,8 +139,8 @@ utl::info FLW 940 "$local_index local clock buffers for distant and trunk regist
 
 # LATE LEAVES
 # A leaf far later than its domain's median, such as one hung from a node
-# above a macro row and reached through a gap, or a macro clock pin left on
-# the tree, moves its driver's input to an
+# above a macro row and reached through a gap, a macro clock pin left on the
+# tree or a clock gate with late registers, moves its driver's input to an
 # earlier node of the same gate's tree, which brings the leaf closest to the
 # median. A tap beyond 300 um is reached through repeaters every 300 um along
 # the path round the macro rows. Padding cannot mend such a leaf.
@@ -187,6 +187,28 @@ foreach clock {fclk lclk} {
       if {$time ne "" && (![dict exists $times [$net getName]] || $time > [dict get $times [$net getName]])} {
         dict set times [$net getName] $time
       }
+    }
+  }
+  # A clock gate whose registers come late counts as a leaf too, at the mean
+  # of the registers below it, and moves its clock input to an earlier node of
+  # the tree above it. The gate of u_link_ingress.first_be, cloned into the
+  # channel, took its clock from a last-level leaf above the non-posted row
+  # through a slot 500 um east, and its registers came 0.35 ns after the lclk
+  # mean on the routed extraction (run rc9).
+  set gate_registers {}
+  dict for {net_name leaf} $leaves {
+    if {[dict exists $tree $net_name]} {
+      set gate [lindex [dict get $tree $net_name] 0]
+      if {$gate ne "root"} {
+        dict lappend gate_registers $gate {*}[lindex $leaf 0]
+      }
+    }
+  }
+  dict for {gate registers} $gate_registers {
+    set time [::iocb_leaf_arrival $arrivals $clock $registers]
+    set out [::iocb_output_net [$block findInst $gate]]
+    if {$time ne "" && $out ne "NULL" && $time >= $middle + $late_limit && ![dict exists $times [$out getName]]} {
+      dict set times [$out getName] $time
     }
   }
   set node_times {}

@@ -167,7 +167,9 @@ puts "ECO macro clock trim: $resized chain cells resized"
 # or under 130 ps at slow, the setup slack at its registers' outputs stays at
 # or over 0.06 ns (or does not fall) and the hold slack at their data inputs
 # stays at or over 0.03 ns (or does not fall). A leaf driver that also drives
-# further tree buffers is a trunk and is left as it is.
+# further tree buffers is a trunk: every register below it is judged, and a
+# trunk over 64 registers is left as it is. In run rc9 the earliest fclk
+# registers (1.794 ns) hung on trunks and kept fclk at 0.562 ns.
 set leaf_span 0.50e-9
 set leaf_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 proc ::iocb_leaf_state {registers clock} {
@@ -245,6 +247,34 @@ proc ::iocb_trim_leaf {buffer registers clock direction bound limit} {
   return $steps
 }
 set ::iocb_leaf_steps $leaf_steps
+# Register clock pins on a net and below it, through buffers and clock gates
+proc ::iocb_subtree_registers {net} {
+  set registers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set name [$master getName]
+      if {[string match sg13g2_buf* $name] || [string match *lgcp* $name]} {
+        set out [::iocb_output_net $inst]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      } elseif {[$master isSequential]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return $registers
+}
 # Arrivals of a domain's sinks at slow: its registers and the macro clock
 # pins left on its tree, which the skew counts as well.
 proc ::iocb_domain_times {clock} {
@@ -290,8 +320,16 @@ foreach clock {fclk lclk} {
     dict for {net_name leaf} [::iocb_leaf_nets $clock] {
       lassign $leaf registers branches
       set driver [::iocb_driver [$block findNet $net_name]]
-      if {$driver eq "NULL" || $branches} {
+      if {$driver eq "NULL"} {
         continue
+      }
+      # A trunk's driver moves every register below it, so all of them are
+      # judged, up to 64.
+      if {$branches} {
+        set registers [::iocb_subtree_registers [$block findNet $net_name]]
+        if {[llength $registers] > 64} {
+          continue
+        }
       }
       set state [::iocb_leaf_state $registers $clock]
       if {$state eq ""} {
@@ -429,8 +467,16 @@ proc iocb_route_changes {cells_before pins_before label} {
   global_route -end_incremental
   if {[dict size $reroute] > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+    # Diodes and jumpers until the router's wires pass the antenna rules, as
+    # the route stage does: one pass left a net over in run rc8.
     if {[repair_antennas]} {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+    }
+    set passes 1
+    while {[check_antennas] && $passes < 4} {
+      repair_antennas
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+      incr passes
     }
   }
   iocb_extract $::iocb_eco_spef
