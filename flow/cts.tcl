@@ -147,7 +147,7 @@ foreach inst [$block getInsts] {
     set gate $inst
     if {$side != $keep} {
       set gate [odb::dbInst_create $block $master "clock_gate_clone_$clones"]
-      set gate_net [odb::dbNet_create $block "clock_gate_clone_$clones"]
+      set gate_net [odb::dbNet_create $block "clock_gate_clone_net_$clones"]
       $gate_net setSigType [$out getSigType]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
