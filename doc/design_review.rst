@@ -286,3 +286,57 @@ reports. Each finding below names the failing case, its fix and the run that sho
      - The points (``u_ordering_unit.posted_in_use[1]`` to ``[4]``) and the adder tree that synthesis built for
        them are named in the README and ``doc/verification.rst``.
      - ``doc/verification.rst``
+   * - LR-16
+     - The SRAM-pin slew was mended after the fact. The routed ECO ran design repair, then setup and hold repair, so
+       the nets that the hold repair made were never held to slew or capacitance, and their wires were not
+       extracted when the slews were read: a delay cell above the non-posted row drove
+       ``u_nonposted_buf.u_ram_ext/B_ADDR[4]`` at 0.883 ns against 0.595 ns (release 1.1). Buffering every SRAM pin
+       driven from across a row (282 buffers, 1117 nets routed again) took setup at slow from +0.019 to +0.003 ns,
+       left the pin at 0.788 ns and added an antenna fault (run rc8).
+     - serious
+     - The blanket buffering is gone. Design repair runs again after the hold repair, and the ECO ends by reading
+       slew and capacitance on the routed extraction, buffering each net over 90% of a limit, and routing and
+       extracting only those nets again until none is over. Antenna repair repeats until the router's wires pass.
+     - ``runs/rc8.rst``, ``runs/dev_1_2.rst``, ``runs/rc9.rst``, ``runs/release_1_2.rst``
+   * - LR-17
+     - The lclk skew had one cause, and the fix aimed at it did not act on it. The clock gate of
+       ``u_link_ingress.first_be`` clocks two registers above the non-posted row and eight in the channel below;
+       moved to their centre it landed inside the row and was legalized back above it, and the branch still
+       reached the channel through a slot 230 um west of its registers, 0.47 ns after the lclk mean. The records
+       said that no gate had moved; all 51 moves had happened.
+     - serious
+     - A gate whose registers lie on both sides of a macro row is cloned before the tree is built, one gate for
+       each side with the same clock, enable and scan-enable nets. The clone alone left the gate fed from a
+       last-level leaf across the row (run rc9, lclk 0.611 ns), so a gate whose registers come late now moves its
+       clock input to an earlier node on global routes, as a late leaf does. The routed ECO also brings each
+       domain's register leaves into a 0.50 ns window on the routed extraction by resizing their drivers.
+     - ``runs/rc8.rst``, ``runs/rc9.rst``, ``runs/dev_1_2.rst``, ``runs/release_1_2.rst``
+   * - LR-18
+     - The four south-band SRAM read clocks left on the fclk tree hung 15 levels down behind six of the tree
+       builder's delay buffers and arrived 0.31 to 0.40 ns after the fclk mean, later than any register.
+     - moderate
+     - They count as leaves in the late-leaf retap on global routes and move to an earlier node: 0.05 to 0.28 ns
+       after the mean in run rc9. Taking all nineteen macro clock pins off the tree and hanging the zero-offset
+       ones at zero was tried on global routes and missed the intent by up to 0.68 ns.
+     - ``runs/rc9.rst``, ``runs/dev_1_2.rst``
+   * - LR-19
+     - The release 1.1 run was not of one commit: its clone was fast-forwarded while the run went on.
+     - moderate
+     - A release run is one ``make signoff`` on a clean clone of one commit that nothing touches until it ends.
+     - ``runs/release_1_2.rst``
+   * - LR-20
+     - Placement is clumped: ``runs/density.png`` shows groups of bins at 90 to 100% beside an almost empty
+       north-west quarter, and the channel between the south rows holds registers whose clocks and drivers come
+       round a macro row.
+     - moderate
+     - Not changed in release 1.2. The gate clone and the ECO's repairs add cells but move none of the placed
+       ones; the record says what the density map of the release shows. A change to the placement density or to
+       the channel's regions is to be judged at placement and global route before it is routed.
+     - ``runs/release_1_2.rst``
+   * - LR-21
+     - The first gate clone and its output net shared one name, so the final netlist declared a wire and a cell
+       called ``clock_gate_clone_0``: every sign-off check that reads the netlist stopped on it (run rc9).
+     - serious
+     - The net is named ``clock_gate_clone_net_N``. The flow's other added cells and nets already differ in name
+       (``clock_crossing_buffer_N`` and ``clock_crossing_N``, ``eco_limit_buffer_N`` and ``eco_limit_N``).
+     - ``runs/rc9.rst``, ``runs/release_1_2.rst``
