@@ -74,7 +74,7 @@ south edge. Pins on the west and east edges are on Metal3, those on the north an
 
 .. begin generated pins
 
-From run release 1.1, run r10, commit d49857f (make views-doc).
+From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +466,7 @@ their limits, measured from the port without a driver.
 
 .. begin generated clocks
 
-From run release 1.1, run r10, commit d49857f (make views-doc).
+From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
 
 .. list-table::
    :header-rows: 1
@@ -482,73 +482,73 @@ From run release 1.1, run r10, commit d49857f (make views-doc).
    * - ``fclk``
      - slow
      - 4801
-     - 1.018
-     - 2.089
-     - 2.596
-     - 1.041
-     - 2.441
+     - 0.922
+     - 2.036
+     - 2.516
+     - 0.940
+     - 2.365
    * - ``lclk``
      - slow
      - 1492
-     - 1.170
-     - 2.113
-     - 2.715
-     - 1.200
-     - 2.554
+     - 1.203
+     - 2.066
+     - 2.459
+     - 1.237
+     - 2.312
    * - ``fclk``
      - typ
      - 4801
-     - 0.621
-     - 1.324
-     - 1.632
-     - 0.635
-     - 1.536
+     - 0.564
+     - 1.288
+     - 1.575
+     - 0.576
+     - 1.482
    * - ``lclk``
      - typ
      - 1492
-     - 0.716
-     - 1.333
-     - 1.707
-     - 0.735
-     - 1.607
+     - 0.740
+     - 1.306
+     - 1.571
+     - 0.762
+     - 1.479
    * - ``fclk``
      - fast
      - 4801
-     - 0.392
-     - 0.893
-     - 1.096
-     - 0.403
-     - 1.034
+     - 0.361
+     - 0.866
+     - 1.055
+     - 0.370
+     - 0.995
    * - ``lclk``
      - fast
      - 1492
-     - 0.467
-     - 0.898
-     - 1.142
-     - 0.481
-     - 1.077
+     - 0.485
+     - 0.881
+     - 1.080
+     - 0.501
+     - 1.019
    * - ``scan_clk``
      - slow
      - 6293
-     - 1.830
-     - 2.954
-     - 3.635
+     - 1.746
+     - 2.914
+     - 3.427
      - n/a
      - n/a
    * - ``scan_clk``
      - typ
      - 6293
-     - 1.130
-     - 1.865
-     - 2.281
+     - 1.083
+     - 1.841
+     - 2.155
      - n/a
      - n/a
    * - ``scan_clk``
      - fast
      - 6293
-     - 0.739
-     - 1.261
-     - 1.532
+     - 0.717
+     - 1.245
+     - 1.478
      - n/a
      - n/a
 
@@ -571,7 +571,7 @@ named, and they source no other file.
 
 .. begin generated budgets
 
-From run release 1.1, run r10, commit d49857f (make views-doc).
+From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
 
 .. list-table::
    :header-rows: 1
@@ -587,170 +587,170 @@ From run release 1.1, run r10, commit d49857f (make views-doc).
      - ``ahb_*`` inputs
      - ``fclk``
      - 3.900 / 0.000
-     - 6.093 / 1.984
-     - 5.291 / 1.257
-     - 4.838 / 0.848
+     - 6.038 / 1.934
+     - 5.253 / 1.223
+     - 4.810 / 0.823
    * - func
      - ``fab_*`` inputs
      - ``fclk``
      - 3.500 / 0.000
-     - 5.693 / 1.984
-     - 4.891 / 1.257
-     - 4.438 / 0.848
+     - 5.638 / 1.934
+     - 4.853 / 1.223
+     - 4.410 / 0.823
    * - func
      - ``fclk_rst_n``
      - ``fclk``
      - 3.943 / 0.000
-     - 6.137 / 1.984
-     - 5.335 / 1.257
-     - 4.882 / 0.848
+     - 6.082 / 1.934
+     - 5.297 / 1.223
+     - 4.854 / 0.823
    * - func
      - ``lclk_rst_n``
      - ``lclk``
      - 5.600 / 0.000
-     - 7.819 / 2.007
-     - 7.001 / 1.266
-     - 6.544 / 0.853
+     - 7.769 / 1.962
+     - 6.972 / 1.241
+     - 6.526 / 0.837
    * - func
      - ``link_*`` inputs
      - ``lclk``
      - 4.000 / 0.000
-     - 6.219 / 2.007
-     - 5.401 / 1.266
-     - 4.944 / 0.853
+     - 6.169 / 1.962
+     - 5.372 / 1.241
+     - 4.926 / 0.837
    * - func
      - ``scan_in[3:0]``
      - ``lclk``
      - 5.600 / 0.000
-     - 7.819 / 2.007
-     - 7.001 / 1.266
-     - 6.544 / 0.853
+     - 7.769 / 1.962
+     - 6.972 / 1.241
+     - 6.526 / 0.837
    * - func
      - ``scan_in[7:4]``
      - ``fclk``
      - 3.943 / 0.000
-     - 6.137 / 1.984
-     - 5.335 / 1.257
-     - 4.882 / 0.848
+     - 6.082 / 1.934
+     - 5.297 / 1.223
+     - 4.854 / 0.823
    * - func
      - ``ahb_*`` outputs
      - ``fclk``
      - 3.900 / 0.000
-     - 1.707 / -1.984
-     - 2.509 / -1.257
-     - 2.962 / -0.848
+     - 1.762 / -1.934
+     - 2.547 / -1.223
+     - 2.990 / -0.823
    * - func
      - ``fab_*`` outputs
      - ``fclk``
      - 3.500 / 0.000
-     - 1.307 / -1.984
-     - 2.109 / -1.257
-     - 2.562 / -0.848
+     - 1.362 / -1.934
+     - 2.147 / -1.223
+     - 2.590 / -0.823
    * - func
      - ``link_*`` outputs
      - ``lclk``
      - 4.000 / 0.000
-     - 1.781 / -2.007
-     - 2.599 / -1.266
-     - 3.056 / -0.853
+     - 1.831 / -1.962
+     - 2.628 / -1.241
+     - 3.074 / -0.837
    * - func
      - ``scan_out[3:0]``
      - ``lclk``
      - 5.600 / 0.000
-     - 3.381 / -2.007
-     - 4.199 / -1.266
-     - 4.656 / -0.853
+     - 3.431 / -1.962
+     - 4.228 / -1.241
+     - 4.674 / -0.837
    * - func
      - ``scan_out[7:4]``
      - ``fclk``
      - 3.943 / 0.000
-     - 1.750 / -1.984
-     - 2.552 / -1.257
-     - 3.005 / -0.848
+     - 1.805 / -1.934
+     - 2.590 / -1.223
+     - 3.033 / -0.823
    * - shift
      - ``ahb_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.102 / 2.807
-     - 11.959 / 1.771
-     - 11.325 / 1.198
+     - 13.060 / 2.768
+     - 11.933 / 1.749
+     - 11.308 / 1.182
    * - shift
      - ``fab_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.102 / 2.807
-     - 11.959 / 1.771
-     - 11.325 / 1.198
+     - 13.060 / 2.768
+     - 11.933 / 1.749
+     - 11.308 / 1.182
    * - shift
      - ``fclk_rst_n``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.102 / 2.807
-     - 11.959 / 1.771
-     - 11.325 / 1.198
+     - 13.060 / 2.768
+     - 11.933 / 1.749
+     - 11.308 / 1.182
    * - shift
      - ``lclk_rst_n``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.102 / 2.807
-     - 11.959 / 1.771
-     - 11.325 / 1.198
+     - 13.060 / 2.768
+     - 11.933 / 1.749
+     - 11.308 / 1.182
    * - shift
      - ``link_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.102 / 2.807
-     - 11.959 / 1.771
-     - 11.325 / 1.198
+     - 13.060 / 2.768
+     - 11.933 / 1.749
+     - 11.308 / 1.182
    * - shift
      - ``scan_en``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.102 / 2.807
-     - 11.959 / 1.771
-     - 11.325 / 1.198
+     - 13.060 / 2.768
+     - 11.933 / 1.749
+     - 11.308 / 1.182
    * - shift
      - ``scan_in[7:0]``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.102 / 2.807
-     - 11.959 / 1.771
-     - 11.325 / 1.198
+     - 13.060 / 2.768
+     - 11.933 / 1.749
+     - 11.308 / 1.182
    * - shift
      - ``test_mode``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.102 / 2.807
-     - 11.959 / 1.771
-     - 11.325 / 1.198
+     - 13.060 / 2.768
+     - 11.933 / 1.749
+     - 11.308 / 1.182
    * - shift
      - ``ahb_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.898 / -2.807
-     - 8.041 / -1.771
-     - 8.675 / -1.198
+     - 6.940 / -2.768
+     - 8.067 / -1.749
+     - 8.692 / -1.182
    * - shift
      - ``fab_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.898 / -2.807
-     - 8.041 / -1.771
-     - 8.675 / -1.198
+     - 6.940 / -2.768
+     - 8.067 / -1.749
+     - 8.692 / -1.182
    * - shift
      - ``link_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.898 / -2.807
-     - 8.041 / -1.771
-     - 8.675 / -1.198
+     - 6.940 / -2.768
+     - 8.067 / -1.749
+     - 8.692 / -1.182
    * - shift
      - ``scan_out[7:0]``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.898 / -2.807
-     - 8.041 / -1.771
-     - 8.675 / -1.198
+     - 6.940 / -2.768
+     - 8.067 / -1.749
+     - 8.692 / -1.182
 
 .. end generated budgets
 
@@ -788,7 +788,7 @@ hold margin than the model asks, or time them flat.
 
 .. begin generated arcs
 
-From run release 1.1, run r10, commit d49857f (make views-doc).
+From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
 
 .. list-table::
    :header-rows: 1
@@ -800,221 +800,221 @@ From run release 1.1, run r10, commit d49857f (make views-doc).
      - flat (ns)
      - flat, 5% derates and drivers (ns)
    * - slow
-     - ``link_rx_data[42]``
+     - ``link_rx_data[62]``
      - setup
-     - -0.599
-     - -0.599
-     - -0.454
+     - -0.439
+     - -0.439
+     - -0.160
    * - slow
-     - ``link_rx_data[42]``
+     - ``link_rx_data[62]``
      - hold
-     - 0.710
-     - 0.710
-     - 0.868
+     - 0.564
+     - 0.564
+     - 0.633
    * - slow
      - ``fab_rsp_data[43]``
      - setup
-     - -0.741
-     - -0.741
-     - -0.585
+     - -0.626
+     - -0.626
+     - -0.478
    * - slow
      - ``fab_rsp_data[43]``
      - hold
-     - 0.852
-     - 0.852
-     - 1.003
+     - 0.741
+     - 0.741
+     - 0.892
    * - slow
      - ``ahb_hwdata[3]``
      - setup
-     - 0.488
-     - 0.488
-     - 0.730
+     - 0.400
+     - 0.400
+     - 0.630
    * - slow
      - ``ahb_hwdata[3]``
      - hold
-     - 0.640
-     - 0.640
-     - 0.781
+     - 0.553
+     - 0.553
+     - 0.698
    * - slow
      - ``link_ready``
      - clock to output, latest
-     - 3.532
-     - 3.533
-     - 3.743
+     - 3.524
+     - 3.524
+     - 3.732
    * - slow
      - ``link_ready``
      - clock to output, earliest
-     - 3.532
-     - 3.525
-     - 3.379
+     - 3.524
+     - 3.514
+     - 3.366
    * - slow
-     - ``fab_req_data[17]``
+     - ``fab_req_valid``
      - clock to output, latest
-     - 2.965
-     - 2.965
-     - 3.146
+     - 2.957
+     - 2.957
+     - 3.137
    * - slow
-     - ``fab_req_data[17]``
+     - ``fab_req_valid``
      - clock to output, earliest
-     - 2.965
+     - 2.957
+     - 2.926
+     - 2.809
+   * - slow
+     - ``ahb_hrdata[0]``
+     - clock to output, latest
      - 2.931
-     - 2.814
-   * - slow
-     - ``ahb_hrdata[0]``
-     - clock to output, latest
-     - 2.905
-     - 2.906
-     - 3.083
+     - 2.932
+     - 3.110
    * - slow
      - ``ahb_hrdata[0]``
      - clock to output, earliest
-     - 2.905
-     - 2.884
-     - 2.769
+     - 2.931
+     - 2.909
+     - 2.793
    * - typ
-     - ``link_rx_data[63]``
+     - ``link_rx_data[62]``
      - setup
-     - -0.427
-     - -0.427
-     - -0.294
+     - -0.319
+     - -0.319
+     - -0.155
    * - typ
-     - ``link_rx_data[63]``
+     - ``link_rx_data[62]``
      - hold
-     - 0.491
-     - 0.491
-     - 0.563
+     - 0.388
+     - 0.388
+     - 0.442
    * - typ
-     - ``fab_req_crd_np``
+     - ``fab_rsp_data[43]``
      - setup
-     - -0.510
-     - -0.510
-     - -0.426
+     - -0.446
+     - -0.446
+     - -0.354
    * - typ
-     - ``fab_req_crd_np``
+     - ``fab_rsp_data[43]``
      - hold
-     - 0.578
-     - 0.578
-     - 0.671
+     - 0.513
+     - 0.513
+     - 0.606
    * - typ
      - ``ahb_hwdata[3]``
      - setup
-     - 0.222
-     - 0.222
+     - 0.172
+     - 0.172
+     - 0.311
+   * - typ
+     - ``ahb_hwdata[3]``
+     - hold
+     - 0.404
+     - 0.404
+     - 0.494
+   * - typ
+     - ``link_ready``
+     - clock to output, latest
+     - 2.203
+     - 2.204
+     - 2.332
+   * - typ
+     - ``link_ready``
+     - clock to output, earliest
+     - 2.203
+     - 2.199
+     - 2.106
+   * - typ
+     - ``fab_req_valid``
+     - clock to output, latest
+     - 1.858
+     - 1.859
+     - 1.970
+   * - typ
+     - ``fab_req_valid``
+     - clock to output, earliest
+     - 1.858
+     - 1.839
+     - 1.764
+   * - typ
+     - ``ahb_hrdata[0]``
+     - clock to output, latest
+     - 1.843
+     - 1.844
+     - 1.955
+   * - typ
+     - ``ahb_hrdata[0]``
+     - clock to output, earliest
+     - 1.843
+     - 1.831
+     - 1.757
+   * - fast
+     - ``link_rx_data[62]``
+     - setup
+     - -0.243
+     - -0.243
+     - -0.144
+   * - fast
+     - ``link_rx_data[62]``
+     - hold
+     - 0.293
+     - 0.293
+     - 0.335
+   * - fast
+     - ``fab_req_crd_np``
+     - setup
+     - -0.330
+     - -0.330
+     - -0.275
+   * - fast
+     - ``fab_req_crd_np``
+     - hold
      - 0.367
-   * - typ
+     - 0.367
+     - 0.428
+   * - fast
+     - ``ahb_hwdata[3]``
+     - setup
+     - 0.040
+     - 0.040
+     - 0.129
+   * - fast
      - ``ahb_hwdata[3]``
      - hold
-     - 0.464
-     - 0.464
-     - 0.554
-   * - typ
+     - 0.300
+     - 0.300
+     - 0.360
+   * - fast
      - ``link_ready``
      - clock to output, latest
-     - 2.217
-     - 2.217
-     - 2.347
-   * - typ
+     - 1.469
+     - 1.469
+     - 1.553
+   * - fast
      - ``link_ready``
      - clock to output, earliest
-     - 2.217
-     - 2.209
-     - 2.116
-   * - typ
-     - ``fab_req_data[17]``
+     - 1.469
+     - 1.466
+     - 1.402
+   * - fast
+     - ``fab_req_valid``
      - clock to output, latest
-     - 1.857
-     - 1.857
-     - 1.969
-   * - typ
-     - ``fab_req_data[17]``
+     - 1.249
+     - 1.249
+     - 1.322
+   * - fast
+     - ``fab_req_valid``
      - clock to output, earliest
-     - 1.857
-     - 1.834
-     - 1.759
-   * - typ
+     - 1.249
+     - 1.242
+     - 1.190
+   * - fast
      - ``ahb_hrdata[0]``
      - clock to output, latest
-     - 1.832
-     - 1.833
-     - 1.944
-   * - typ
-     - ``ahb_hrdata[0]``
-     - clock to output, earliest
-     - 1.832
-     - 1.821
-     - 1.747
-   * - fast
-     - ``link_rx_data[60]``
-     - setup
-     - -0.325
-     - -0.325
-     - -0.208
-   * - fast
-     - ``link_rx_data[60]``
-     - hold
-     - 0.362
-     - 0.362
-     - 0.389
-   * - fast
-     - ``fab_req_crd_np``
-     - setup
-     - -0.365
-     - -0.365
-     - -0.308
-   * - fast
-     - ``fab_req_crd_np``
-     - hold
-     - 0.402
-     - 0.402
-     - 0.465
-   * - fast
-     - ``ahb_hwdata[3]``
-     - setup
-     - 0.070
-     - 0.070
-     - 0.162
-   * - fast
-     - ``ahb_hwdata[3]``
-     - hold
-     - 0.348
-     - 0.348
-     - 0.408
-   * - fast
-     - ``link_ready``
-     - clock to output, latest
-     - 1.482
-     - 1.482
-     - 1.567
-   * - fast
-     - ``link_ready``
-     - clock to output, earliest
-     - 1.482
-     - 1.478
-     - 1.414
-   * - fast
-     - ``fab_req_data[17]``
-     - clock to output, latest
-     - 1.240
-     - 1.240
-     - 1.313
-   * - fast
-     - ``fab_req_data[17]``
-     - clock to output, earliest
-     - 1.240
-     - 1.228
-     - 1.176
-   * - fast
-     - ``ahb_hreadyout``
-     - clock to output, latest
-     - 1.223
      - 1.224
-     - 1.296
+     - 1.225
+     - 1.297
    * - fast
-     - ``ahb_hreadyout``
+     - ``ahb_hrdata[0]``
      - clock to output, earliest
-     - 1.223
-     - 1.212
-     - 1.161
+     - 1.224
+     - 1.215
+     - 1.164
 
 .. end generated arcs
 
@@ -1027,7 +1027,7 @@ between the SRAM macros. The chip's TopMetal2 straps cross the stripes east-west
 
 .. begin generated supply
 
-From run release 1.1, run r10, commit d49857f (make views-doc).
+From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
 
 .. list-table::
    :header-rows: 1
@@ -1060,9 +1060,9 @@ adds to it and must be budgeted by the chip. The current is that of the testbenc
 
 .. begin generated power
 
-From run release 1.1, run r10, commit d49857f (make views-doc).
+From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
 
-The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 56.62 mW at 1.20 V.
+The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 55.95 mW at 1.20 V.
 
 .. list-table::
    :header-rows: 1
@@ -1071,11 +1071,11 @@ The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 56.62 mW
      - current (mA)
      - static drop
    * - VDD
-     - 47.2
-     - 1.18 mV (0.098%)
+     - 46.6
+     - 1.48 mV (0.123%)
    * - VSS
-     - 47.2
-     - 1.24 mV (0.104%)
+     - 46.6
+     - 1.23 mV (0.102%)
 
 .. end generated power
 
@@ -1151,7 +1151,7 @@ shift simulation (``make scan-shift-sim``) flushes a pattern through each chain 
 
 .. begin generated scan
 
-From run release 1.1, run r10, commit d49857f (make views-doc).
+From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
 
 .. list-table::
    :header-rows: 1

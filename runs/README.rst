@@ -153,3 +153,30 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 0 router markers, 0 in the kit's deck
      - 779,403
+   * - ``rc8`` (``runs/rc8.rst``)
+     - d2d3045
+     - GDS, whole sign-off run on a clean clone of d307aa6
+     - +0.003 signed off
+     - 0
+     - +0.065 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck; 1 antenna fault
+     - 783,612
+   * - ``rc9`` (``runs/rc9.rst``)
+     - d2d3045
+     - GDS, whole sign-off run on a clean clone of 66077d9 (netlist checks stopped on a name clash)
+     - +0.191 signed off
+     - 0
+     - +0.031 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 775,275
+   * - release 1.2, ``rc11`` (``runs/release_1_2.rst``)
+     - d2d3045
+     - GDS, whole sign-off run on a clean clone of cabf66d: SIGNOFF PASS
+     - +0.173 signed off
+     - 0
+     - +0.024 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 774,863

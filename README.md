@@ -7,57 +7,58 @@ writes, reads and probes, collects probe responses with dirty data, and returns 
 to the link. Registers are on an AHB-Lite port on the north edge. The block is one flat level with ten SRAM macros
 (three 256x80 two-port buffers and a 64x64 tag table), full scan in eight chains and clock gating.
 
-![release 1.1: SRAM macros with halos, cells, and the routed fclk (red) and lclk (blue) trees](runs/route.png)
+![release 1.2: SRAM macros with halos, cells, and the routed fclk (red) and lclk (blue) trees](runs/route.png)
 
-**It is not signed off.** Release 1.1 is commit d49857f, built and judged by one `make signoff` on a clean clone
-(run r10, runs/release_1_1.rst). The sign-off command passed 28 checks, the clocks check among them, and failed one
-item: one SRAM address pin over its slew limit at slow and typical. The project's skew check fails on lclk at slow
-(0.655 ns against 0.6 ns); fclk and the other corners pass, and every macro clock offset is within 150 ps of its
-intent at every corner. Both items stand in signoff/pending with their causes and attempts. The flow has a further
-fix for the SRAM pin (d307aa6) that has not been through a clean sign-off run.
+**Sign-off passes, and the design is not signed off.** Release 1.2 is commit cabf66d, built and judged by one
+`make signoff` on a clean clone of that commit that nothing touched until it ended (run rc11,
+runs/release_1_2.rst). `signoff run` gave SIGNOFF PASS with 29 checks passed. The project's own skew check misses
+one item: the macro clock pin `u_response_buf.u_ram_lo/A_CLK` arrives 196 ps late of its scheduled -0.85 ns offset at slow
+(limit 150 ps). Skew in both domains, every other offset and the other own checks pass. The item is in
+signoff/pending with its cause and attempts.
 
 ## Targets and results
 
-Figures are from the release 1.1 run (r10) unless noted; runs are recorded in runs/ (runs/README.rst).
+Figures are from the release 1.2 run (rc11, commit cabf66d) unless noted; runs are recorded in runs/ (runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: electrical (1 SRAM pin's slew) only | release 1.1 |
-| posted-write interval | at most 9.0 lclk cycles | 9.0 | release 1.1, sign-off bench |
-| posted-write latency | at most 15 fclk cycles | 8.78 | release 1.1, sign-off bench |
-| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | release 1.1, sign-off bench |
-| collector stalls, back to back on one tag | 0 | 0 | release 1.1, sign-off bench |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.2 |
+| posted-write interval | at most 9.0 lclk cycles | 9.0 | release 1.2, sign-off bench |
+| posted-write latency | at most 15 fclk cycles | 8.78 | release 1.2, sign-off bench |
+| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | release 1.2, sign-off bench |
+| collector stalls, back to back on one tag | 0 | 0 | release 1.2, sign-off bench |
 | standard cells at RTL freeze | about 31,000 (estimate) | 20,150 logic cells (21,871 with buffers and ties) at `POSTED_DEPTH` 24 | d2d3045, `make synth` |
-| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | release 1.1 |
-| mutants | sign-off's bars | 29 of 30 (all), 19 of 20 (control); survivors explained in doc/verification.rst | release 1.1 |
-| RTL against netlist | proved | 22,130 of 22,134 points proved; `u_ordering_unit.posted_in_use[1]` to `[4]` rest on 20,000 random cycles | release 1.1, doc/verification.rst |
-| starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 61.9% routed | release 1.1 |
-| setup, func, slow / typical / fast | 0 | +0.019 / +1.184 / +1.842 ns; shift met | release 1.1 |
-| hold | 0 | +0.096 ns func fast, +0.079 ns shift fast | release 1.1 |
-| port registers within the clock window | 0.5 ns of the mean | 0.242 ns at slow (fclk), 0.180 ns (lclk) | release 1.1 |
-| clock-pin slew at typical | 150 ps | 68.3 ps, none over | release 1.1 |
-| SRAM input slew | the pins' Liberty limit | 1 pin over: 0.883 ns at slow (0.595), 0.516 ns at typical (0.476) | release 1.1 |
-| insertion delay at slow | fclk 3.0 ns, lclk 2.7 ns | 2.472 / 2.585 ns | release 1.1, doc/skew_schedule.rst |
-| skew within a domain | 0.6 ns | 0.593 / 0.655 ns at slow; 0.365 / 0.406 ns typical; 0.250 / 0.264 ns fast | release 1.1, doc/skew_schedule.rst |
-| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 13 of 13 within at every corner; eight pins need none | release 1.1, doc/skew_schedule.rst |
-| hold buffers | under 8% of cell area | 2.78% (1330 cells) | release 1.1, doc/skew_schedule.rst |
-| IR drop | 3% per rail | 0.10% | release 1.1 |
-| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | release 1.1 |
-| power on the workload | | 56.6 mW | release 1.1 |
-| scan shift, four-state reset | pass | 8 chains, 6274 flops; pass | release 1.1 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | release 1.2 |
+| mutants | sign-off's bars | 28 of 30 (all), 19 of 20 (control); survivors explained in doc/verification.rst | release 1.2 |
+| RTL against netlist | proved | passed; `u_ordering_unit.posted_in_use[1]` to `[4]` rest on 20,000 random cycles (doc/verification.rst) | release 1.2 |
+| starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 61.8% routed | release 1.2 |
+| setup, func, slow / typical / fast | 0 | +0.173 / +1.278 / +1.903 ns; shift met | release 1.2 |
+| hold | 0 | +0.077 ns func fast, +0.024 ns shift fast | release 1.2 |
+| port registers within the clock window | 0.5 ns of the mean | 0.204 ns at slow (fclk), 0.276 ns (lclk) | release 1.2, runs/release_1_2_clock_trees.rst |
+| clock-pin slew at typical | 150 ps | 67.4 ps, none over | release 1.2 |
+| SRAM input slew | the pins' Liberty limit | none over (electrical check, 19 items) | release 1.2 |
+| insertion delay at slow | fclk 3.0 ns, lclk 2.7 ns | 2.396 / 2.342 ns | release 1.2, doc/skew_schedule.rst |
+| skew within a domain | 0.6 ns | 0.559 / 0.496 ns at slow; 0.338 / 0.328 ns typical; 0.228 / 0.243 ns fast | release 1.2, doc/skew_schedule.rst |
+| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 12 of 13 at slow (`u_response_buf.u_ram_lo/A_CLK` 196 ps off), 13 of 13 typical and fast | release 1.2, doc/skew_schedule.rst |
+| hold buffers | under 8% of cell area | 2.60% (1235 cells) | release 1.2 |
+| IR drop | 3% per rail | 0.12% | release 1.2 |
+| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | release 1.2 |
+| power on the workload | | 56.0 mW | release 1.2 |
+| scan shift, four-state reset | pass | 8 chains, 6274 flops; pass | release 1.2 |
 
 ## Releases
 
-- Release 1.1 is commit d49857f: one `make signoff SIGNOFF_ARGS=--record` on a clean clone, in 77 minutes
-  (runs/release_1_1.rst, recorded in runs/signoff.csv). The clone was started on 3241a76 and fast-forwarded to
-  d49857f before the one changed file was read. `make views` built the hand-off views from its database
-  (doc/integration.rst), and doc/skew_schedule.rst is from it.
+- Release 1.2 is commit cabf66d: one `make signoff SIGNOFF_ARGS=--record` on a clean clone, in 94 minutes
+  (runs/release_1_2.rst, recorded in runs/signoff.csv). `make views-doc` built the hand-off views from its
+  database (doc/integration.rst); doc/skew_schedule.rst is from its own checks.
+- Runs rc8 (d307aa6) and rc9 (66077d9) led to it (runs/rc8.rst, runs/rc9.rst, runs/dev_1_2.rst).
+- Release 1.1 is commit d49857f (runs/release_1_1.rst). It failed on one SRAM pin's slew and on lclk's skew; its
+  clone was fast-forwarded during the run.
 - Release 1.0 is commit 570aae4 (runs/release_1_0.rst). It failed the clocks check on four clock pins.
-- Run r9 (runs/r9.rst) is the first clean run of the balanced trees, not a release.
 
 ## What is closed
 
-- Specification, interface, design review (with the layout findings LR-1 to LR-15), integration notes and test plan
+- Specification, interface, design review (with the layout findings LR-1 to LR-21), integration notes and test plan
   in doc/. RTL freeze is declared in doc/spec.rst: commit d2d3045 at `POSTED_DEPTH` 24, in a die of 2040.48 x
   1285.20 um. The design stays about 10,850 logic cells under the 31,000 estimate at the largest depth; nothing was
   added or removed to move the count.
@@ -69,20 +70,24 @@ Figures are from the release 1.1 run (r10) unless noted; runs are recorded in ru
 - The routed-design repair reroutes only the nets it changed and keeps the router's minimum-area patches across
   extraction (runs/post_route_repair.rst).
 - Clock trees: diagnosed by level, gate, trunk and row crossing (runs/clock_closure.rst, runs/r7_clock_sinks.rst),
-  and balanced on global routes. No clock pin is over 150 ps at typical, every macro clock offset is within 150 ps
-  of its intent at every corner, and fclk's skew meets 0.6 ns at every corner (release 1.1). The offsets' reasons are derived again from run r7's slacks
+  and balanced on global routes. A clock gate whose registers lie on both sides of a macro row is cloned, and a
+  gate or macro clock pin that comes late moves to an earlier node. The routed ECO trims register leaves into a
+  0.50 ns window on the routed extraction. No clock pin is over 150 ps at typical, and the skew meets 0.6 ns in
+  both domains at every corner (release 1.2). The offsets' reasons are derived from run r7's slacks
   (scripts/skew_intent.csv).
-- Hand-off views by `make views`, each read back by its own check (doc/integration.rst, release 1.1).
+- SRAM-pin slew: the ECO repairs the nets that its own hold repair makes, then buffers and reroutes every net over
+  90% of a slew or capacitance limit on the routed extraction until none is over; the blanket SRAM buffering of
+  d307aa6 is gone (runs/rc8.rst). No pin is over its limit in release 1.2.
+- Hand-off views by `make views`, each read back by its own check (doc/integration.rst, release 1.2).
 
 ## What is open
 
-Both items are in signoff/pending.
-
-- One SRAM address pin over its slew limit (0.883 ns at slow), driven from across the non-posted row by a delay cell
-  that the ECO's own hold repair placed. From d307aa6 the ECO buffers every SRAM pin driven from across a macro row
-  or over 300 um away; that flow has not been through a clean sign-off run.
-- The skew check on lclk at slow: 0.655 ns against 0.6 ns, set by the eight `u_link_ingress.first_be` registers in
-  the channel behind a clock gate above the non-posted row. Four attempts are listed in signoff/pending.
+- One macro clock offset (in signoff/pending): `u_response_buf.u_ram_lo/A_CLK` is 0.654 ns early at slow against
+  its 0.85 ns intent, 196 ps off against 150 ps. It stands 1.8 mm from the fclk root, and its repeater chain from
+  the earliest tap node cannot reach the intent; resizing every chain cell to `sg13g2_buf_16` in the ECO left 189
+  ps. A chain with fewer repeaters (500 um apart) is the next attempt and has not been run.
+- Placement is clumped (runs/density.png, LR-20): no placement setting was changed in release 1.2.
+- Hold in shift mode at fast is +0.024 ns (+0.079 ns in release 1.1): met, with less margin.
 
 ## Tools
 
@@ -94,7 +99,7 @@ SG13G2 kit ($PDK_ROOT) and, for `make model` only, rumur and a C compiler.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command (10 min 41 s on a clean clone of 9496483): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
+| `.ci/run` | the test command (11 min 56 s on a clean clone of 9704fa9, with empty HOME): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models and their broken variants |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, results in build/flow (8 threads, `FLOW_THREADS`) |
