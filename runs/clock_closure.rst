@@ -93,7 +93,7 @@ Trials
        floor's incremental routes (tI), so the ECO repairs the moved clocks
    * - ``r9`` (``runs/r9.rst``)
      - all of the above, clean sign-off run
-     - signed off: skew 0.610 / 0.638 ns, 0 clock pins over 150 ps, 13 of 13 offsets within 150 ps at every corner;
+     - signed off: skew 0.610 / 0.638 ns, 0 clock pins over 150 ps, 12 of 12 offsets within 150 ps at every corner;
        three SRAM pins over their slew limit
    * - release 1.1, ``r10`` (``runs/release_1_1.rst``)
      - the floor counts the macro pins left on the tree

@@ -51,7 +51,7 @@ lclk. Every one of the 13 scheduled offsets is within 150 ps of its intent at al
      - 2.488 / 2.567
    * - offsets within 150 ps of intent
      - 9 of 13 at slow
-     - 13 of 13 at every corner
+     - 12 of 12 at every corner
    * - SRAM pins over their slew limit
      - 0
      - 3 (worst 0.782 ns against 0.595 ns)

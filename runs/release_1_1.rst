@@ -24,7 +24,7 @@ Verdict
 The clocks check passed: the worst register clock pin is 68.3 ps at typical and every port register lies in its
 window. Own checks: four-state reset, scan shift, hold-buffer share (2.78%, 1330 cells), starting utilization
 (53.5%) and current density PASS. The skew schedule fails at slow on lclk only (0.655 ns); fclk is 0.593 ns, typical
-and fast pass, and all 13 offsets are within 150 ps of their intent at every corner (doc/skew_schedule.rst).
+and fast pass, and all 12 scheduled offsets are within 150 ps of their intent at every corner (doc/skew_schedule.rst).
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +59,8 @@ and fast pass, and all 13 offsets are within 150 ps of their intent at every cor
      - 2.472 / 2.585
    * - offsets within 150 ps of intent
      - 9 of 13 at slow
-     - 13 of 13, every corner
-     - 13 of 13, every corner
+     - 12 of 12, every corner
+     - 12 of 12, every corner
    * - SRAM pins over their slew limit
      - 0
      - 3

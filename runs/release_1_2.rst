@@ -21,7 +21,7 @@ Own checks (``make own-checks`` within the run):
 - four-state reset PASS, scan shift PASS (8 chains), hold-buffer share PASS (2.60%, 1235 cells), starting
   utilization and current density PASS (53.5%).
 - skew schedule FAIL on one item: ``u_response_buf.u_ram_lo/A_CLK`` is 196 ps late of its -0.85 ns intent at slow
-  (0.654 ns early); typical and fast are within, and the other 12 offsets are within 150 ps at every corner. Skew
+  (0.654 ns early); typical and fast are within, and the other 11 scheduled offsets are within 150 ps at every corner. Skew
   passes in both domains at every corner: fclk / lclk 0.559 / 0.496 ns at slow, 0.338 / 0.328 typical, 0.228 /
   0.243 fast (doc/skew_schedule.rst).
 
@@ -53,9 +53,9 @@ Own checks (``make own-checks`` within the run):
      - 0.575 / 0.611
      - 0.559 / 0.496
    * - offsets within 150 ps of intent
-     - 13 of 13
+     - 12 of 12
      - not read (netlist)
-     - 12 of 13 at slow, 13 of 13 typical and fast
+     - 11 of 12 at slow, 12 of 12 typical and fast
    * - insertion, fclk / lclk at slow (ns)
      - 2.472 / 2.585
      - 2.362 / 2.462
@@ -124,3 +124,12 @@ placement and global route.
 
 ``make views-doc`` ran on this database: doc/integration.rst and the hand-off views are from it, and
 doc/skew_schedule.rst is from the run's own checks.
+
+Correction of the offset counts
+-------------------------------
+
+This record, the README and the pending list first gave the scheduled offsets as 12 of 13 at slow and 13 of 13
+at typical and fast. The schedule's table (doc/skew_schedule.rst, run rc11) holds 12 pins with a non-zero intent
+(6 on fclk, 6 on lclk) and 7 at no offset, which count in the skew. At slow 11 of the 12 pass; at typical and
+fast all 12 do. The counts above are corrected, as are the release 1.1 and r9 columns (12 scheduled pins since
+commit 88b9a17; release 1.0 still had 13).

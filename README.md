@@ -39,7 +39,7 @@ Figures are from the release 1.2 run (rc11, commit cabf66d) unless noted; runs a
 | SRAM input slew | the pins' Liberty limit | none over (electrical check, 19 items) | release 1.2 |
 | insertion delay at slow | fclk 3.0 ns, lclk 2.7 ns | 2.396 / 2.342 ns | release 1.2, doc/skew_schedule.rst |
 | skew within a domain | 0.6 ns | 0.559 / 0.496 ns at slow; 0.338 / 0.328 ns typical; 0.228 / 0.243 ns fast | release 1.2, doc/skew_schedule.rst |
-| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 12 of 13 at slow (`u_response_buf.u_ram_lo/A_CLK` 196 ps off), 13 of 13 typical and fast | release 1.2, doc/skew_schedule.rst |
+| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 11 of 12 at slow (`u_response_buf.u_ram_lo/A_CLK` 196 ps off), 12 of 12 typical and fast | release 1.2, doc/skew_schedule.rst |
 | hold buffers | under 8% of cell area | 2.60% (1235 cells) | release 1.2 |
 | IR drop | 3% per rail | 0.12% | release 1.2 |
 | routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | release 1.2 |
