@@ -1234,6 +1234,23 @@ From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
 Scan patterns must hold ``fclk_rst_n`` and ``lclk_rst_n`` high while shifting. In operation ``test_mode`` and
 ``scan_en`` must be tied low.
 
+Spare cells
+-----------
+
+The base layers hold groups of spare cells for a later fix in metal and vias alone (flow/spares.tcl). Every logic
+site of the core lies within 150 um of a group. Each group has a 2-input NAND (``nand2_1``) and NOR (``nor2_1``),
+two inverters (``inv_1``, ``inv_2``), a 2-to-1 multiplexer (``mux2_1``), an AND-OR (``a21o_1``), an OR-AND-invert
+(``o21ai_1``, the kit's OR-AND gate), a buffer (``buf_4``) and two scan flops with reset (``sdfrbpq_1``), with
+three ``tielo`` cells. Every input, the flops' reset, scan enable and scan input included, is tied low through the
+group's own tie cells, eight pins to a tie at most, and every output is open. The flops hold zero. Their clock pins
+are on the tree of the domain whose registers are most numerous within 150 um, and balanced with its registers,
+so that a fix that uses a flop moves no clock. The flops are in no scan chain: a fix that takes one into the
+function stitches it then. Spare cells are named ``spare_<group>_<cell>``, their tie nets ``spare_<group>_lo_<k>``.
+Gates and ties are dont_touch.
+
+.. begin generated spares
+.. end generated spares
+
 Not signed off
 --------------
 

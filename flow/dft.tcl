@@ -184,3 +184,6 @@ foreach port [$block getBTerms] {
     [$port getNet] rename [$port getName]
   }
 }
+
+# SPARE CELLS
+source [file join $::env(IOCB_FLOW_DIR) spares.tcl]

@@ -244,6 +244,54 @@ if {$step eq "layout"} {
   }
   write_text $out/scan_chains.csv [join $lines \n]\n
   write_text $out/${design}_scan_chains.txt [join $order \n]\n
+
+  # SPARE CELLS
+  # Each group of flow/spares.tcl with the centre of its cells, the farthest
+  # cell centre from it, the clock of its flops and its cells by master.
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set lines {group,clock,x_um,y_um,spread_um,cells,area_um2,masters}
+  foreach group [lsort -integer [dict keys $groups]] {
+    set insts [dict get $groups $group]
+    set xs {}
+    set ys {}
+    set area 0
+    set masters {}
+    set clock ""
+    foreach inst $insts {
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      set area [expr {$area + [$box getDX] * [$box getDY]}]
+      dict incr masters [string map {sg13g2_ {}} [[$inst getMaster] getName]]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        set flop_clock [clock_port [$inst findITerm CLK]]
+        if {$clock ne "" && $clock ne $flop_clock} {
+          utl::error FLW 948 "spare group $group has flops on $clock and $flop_clock"
+        }
+        set clock $flop_clock
+      }
+    }
+    set text {}
+    foreach master [lsort [dict keys $masters]] {
+      lappend text "[dict get $masters $master] $master"
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set spread 0
+    foreach x $xs y $ys {
+      set spread [expr {max($spread, hypot($x - $cx, $y - $cy))}]
+    }
+    lappend lines [join [list $group $clock [format %.1f [expr {$cx / $dbu}]] \
+      [format %.1f [expr {$cy / $dbu}]] [format %.1f [expr {$spread / $dbu}]] \
+      [llength $insts] [format %.1f [expr {$area / 1e6}]] [join $text "; "]] ,]
+  }
+  write_text $out/spares.csv [join $lines \n]\n
 }
 
 if {$step eq "sdc"} {

@@ -12,7 +12,7 @@ VIEW_SCRIPT = flow/views.tcl
 VIEW_OPENROAD = VIEW_DB=$(VIEW_DB) VIEW_OUT=$(VIEWS) openroad -exit -no_splash -threads 4
 
 VIEW_LAYOUT = $(VIEWS)/issoire_iocb.lef $(VIEWS)/issoire_iocb.v $(VIEWS)/issoire_iocb_scan_chains.txt \
-  $(VIEWS)/pins.csv $(VIEWS)/supply_pins.csv $(VIEWS)/scan_chains.csv \
+  $(VIEWS)/pins.csv $(VIEWS)/supply_pins.csv $(VIEWS)/scan_chains.csv $(VIEWS)/spares.csv \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/issoire_iocb_$(corner).spef)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/issoire_iocb_$(mode)_$(corner).sdc))
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/issoire_iocb_$(corner).lib)

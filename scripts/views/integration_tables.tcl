@@ -232,6 +232,28 @@ foreach row [read_csv $views/scan_chains.csv] {
 }
 dict set generated scan [table {chain "scan in" "scan out" domain flops inverting "first flop" "last flop"} $rows]
 
+# SPARE CELLS
+set rows {}
+set cells 0
+set area 0.0
+set clocks {}
+foreach row [read_csv $views/spares.csv] {
+  lappend rows [list [dict get $row group] "``[dict get $row clock]``" \
+    "[dict get $row x_um], [dict get $row y_um]" [dict get $row spread_um] [dict get $row cells] [dict get $row masters]]
+  incr cells [dict get $row cells]
+  set area [expr {$area + [dict get $row area_um2]}]
+  dict incr clocks [dict get $row clock]
+}
+if {![llength $rows]} {
+  error "$views/spares.csv lists no spare group"
+}
+set summary "[llength $rows] groups"
+dict for {clock count} $clocks {
+  append summary ", $count with flops on ``$clock``"
+}
+append summary ": $cells cells, [format %.1f $area] um2.\n\n"
+dict set generated spares "$summary[table {group clock "centre (um)" "farthest cell from centre (um)" cells masters} $rows]"
+
 # POWER
 set signoff [json::json2dict [read_text $report]]
 set power_text ""
