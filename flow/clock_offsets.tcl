@@ -154,6 +154,7 @@ proc ::iocb_clock_input_pin {inst} {
 
 set hangs {}
 set ::iocb_repeaters {}
+set ::iocb_chain_kinds {}
 if {$::iocb_offset_route eq "placement"} {
   set index 0
   foreach entry $::iocb_macro_clock_pins {
@@ -205,6 +206,12 @@ if {$::iocb_offset_route eq "placement"} {
       $inst setDoNotTouch 0
     }
     dict set ::iocb_repeaters $sink $repeaters
+    # A branch keeps its kind: its repeaters' nets carry the branch rule.
+    set kind chain
+    if {[llength $repeaters] && [[[[lindex $repeaters 0] findITerm X] getNet] getNonDefaultRule] ne "NULL"} {
+      set kind branch
+    }
+    dict set ::iocb_chain_kinds $sink $kind
     lassign [$buffer getLocation] x y
     dict set hangs $sink [list $buffer $clock $index $x $y]
   }
@@ -213,13 +220,51 @@ if {$::iocb_offset_route eq "placement"} {
 # Repeaters between a tree node and a pin's own buffer, evenly spaced on the
 # line between them.
 set repeater_step [ord::microns_to_dbu 300]
+
+# BRANCHES
+# A chain of sg13g2_buf_8 every 300 um costs about 156 ps a stage at slow on
+# placement estimates, 0.59 ns/mm, of which the wire is some 15 ps: the
+# repeaters' own delay binds, not the wire. From the tree's first buffer
+# (0.50 ns at slow), u_response_buf.u_ram_lo/A_CLK, 2.0 mm away, came 0.41 ns
+# after its target (release 1.2 flow, tree stage). A pin that no chain can
+# reach in time gets a branch instead: its first repeater stands at the node,
+# so that the tree sees one input pin, and the rest every 600 um are
+# sg13g2_buf_16 on wires twice as wide and twice as far apart as the
+# default (rule iocb_clock_branch on Metal2 to Metal5), which halves their
+# resistance and their coupling. With the thin-metal estimate (2.5 ohm/um,
+# 0.16 fF/um at slow) the step of least delay per length for a 100 ps
+# repeater is sqrt(2 x 100 ps / rc) = 700 um at the default width; 600 um
+# keeps the wire's slew at the next repeater well under 150 ps. A stage then
+# costs about 170 ps, 0.28 ns/mm.
+set ::iocb_branch_step [ord::microns_to_dbu 600]
+set ::iocb_branch_master sg13g2_buf_16
+set ::iocb_branch_delay [expr {0.28e-9 / [ord::microns_to_dbu 1000]}]
+set ::iocb_branch_fixed 0.08e-9
+set ::iocb_branch_rule iocb_clock_branch
+if {[$block findNonDefaultRule $::iocb_branch_rule] eq "NULL"} {
+  create_ndr -name $::iocb_branch_rule -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+}
+proc ::iocb_kind_count {kind distance} {
+  if {$kind eq "branch"} {
+    return [expr {1 + int($distance / $::iocb_branch_step)}]
+  }
+  return [expr {int($distance / $::iocb_repeater_step)}]
+}
+proc ::iocb_kind_delay {kind distance} {
+  if {$kind eq "branch"} {
+    return [expr {$::iocb_branch_fixed + $::iocb_branch_delay * $distance}]
+  }
+  return [expr {$::iocb_chain_delay * $distance}]
+}
 # A chain keeps its repeaters when it is tapped again, since the global
 # router's incremental mode fails on cells and nets deleted under it. Only a
 # chain on placement estimates gives up repeaters.
 proc ::iocb_chain {sink buffer index node_net node_x node_y x y} {
   global iocb_repeaters
   set block [ord::get_db_block]
-  set count [expr {int([::iocb_distance $x $y $node_x $node_y] / $::iocb_repeater_step)}]
+  set kind [dict get $::iocb_chain_kinds $sink]
+  set count [::iocb_kind_count $kind [::iocb_distance $x $y $node_x $node_y]]
+  set master [expr {$kind eq "branch" ? $::iocb_branch_master : "sg13g2_buf_8"}]
   set old {}
   if {[dict exists $iocb_repeaters $sink]} {
     set old [dict get $iocb_repeaters $sink]
@@ -235,16 +280,22 @@ proc ::iocb_chain {sink buffer index node_net node_x node_y x y} {
   set net $node_net
   for {set k 1} {$k <= $count} {incr k} {
     set fraction [expr {double($k) / ($count + 1)}]
+    if {$kind eq "branch"} {
+      set fraction [expr {double($k - 1) / $count}]
+    }
     if {$k <= [llength $old]} {
       set repeater [lindex $old [expr {$k - 1}]]
       [$repeater findITerm A] disconnect
       set out [[$repeater findITerm X] getNet]
     } else {
-      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] \
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
         "macro_clock_repeater_${index}_$k"]
       set out [odb::dbNet_create $block "macro_clock_${index}_$k"]
       $out setSigType CLOCK
       [$repeater findITerm X] connect $out
+      if {$kind eq "branch"} {
+        $out setNonDefaultRule [$block findNonDefaultRule $::iocb_branch_rule]
+      }
     }
     $repeater setLocation {*}[::iocb_path_point $node_x $node_y $x $y $fraction]
     $repeater setPlacementStatus PLACED
@@ -269,8 +320,17 @@ foreach clock {fclk lclk} {
   foreach iterm [$mux getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set nodes $clock [tree_nodes [$iterm getNet] $clock]
+      # A branch may also start at the mux itself: its first repeater stands
+      # beside the mux, one more input pin beside the tree's root buffer.
+      lassign [$iterm getAvgXY] - x y
+      set name "[$mux getName]/[[$iterm getMTerm] getName]"
+      dict lappend nodes $clock [list [$iterm getNet] [::iocb_arrival $name $clock] $x $y \
+        [llength [[$iterm getNet] getITerms]] root]
     }
   }
+}
+proc ::iocb_node_allowed {node kind} {
+  return [expr {[lindex $node 5] ne "root" || $kind eq "branch"}]
 }
 set chain_delay [expr {0.45e-9 / [ord::microns_to_dbu 1000]}]
 set chain_penalty [expr {0.05e-9 / [ord::microns_to_dbu 1000]}]
@@ -293,7 +353,8 @@ proc ::iocb_offset_measure {state_name means_name hangs} {
     if {[dict get $entry best] eq "" || abs($miss) < abs([lindex [dict get $entry best] 1])} {
       dict set entry best [list [dict get $entry current] $miss]
     }
-    dict set entry base [expr {$achieved - $arrival - $chain_delay * [::iocb_distance $x $y $node_x $node_y]}]
+    dict set entry base [expr {$achieved - $arrival \
+      - [::iocb_kind_delay [dict get $::iocb_chain_kinds $sink] [::iocb_distance $x $y $node_x $node_y]]}]
     dict set state $sink $entry
   }
 }
@@ -318,6 +379,31 @@ if {$::iocb_offset_route ne "placement"} {
   }
   ::iocb_offset_measure state means $hangs
 }
+# On placement, a pin is a branch if no chain from any node of its tree can
+# bring it within 250 ps of its target, with the chain's base of 0.15 ns
+# (the tag table's chain, predicted 146 ps late so, came within 35 ps).
+if {$::iocb_offset_route eq "placement"} {
+  dict for {sink hang} $hangs {
+    lassign $hang buffer clock index x y
+    set target [expr {[dict get $means $clock] + $::iocb_offset_scale * [dict get $::iocb_offset_intent $sink]}]
+    set earliest ""
+    foreach node [dict get $nodes $clock] {
+      if {![::iocb_node_allowed $node chain]} continue
+      lassign $node node_net arrival node_x node_y
+      set time [expr {$arrival + 0.15e-9 + $chain_delay * [::iocb_distance $x $y $node_x $node_y]}]
+      if {$earliest eq "" || $time < $earliest} {
+        set earliest $time
+      }
+    }
+    set kind chain
+    if {$earliest ne "" && $earliest > $target + 0.25e-9} {
+      set kind branch
+      utl::info FLW 938 [format "%s: the earliest chain would come %.0f ps after the target, so it gets a branch" \
+        $sink [expr {1e12 * ($earliest - $target)}]]
+    }
+    dict set ::iocb_chain_kinds $sink $kind
+  }
+}
 # Each round on global routes takes minutes, so the trim stops after three.
 set rounds [expr {$::iocb_offset_route eq "global" ? 3 : 6}]
 for {set round 0} {$round < $rounds} {incr round} {
@@ -332,17 +418,19 @@ for {set round 0} {$round < $rounds} {incr round} {
     set choice ""
     set choice_cost 1.0
     foreach node [dict get $nodes $clock] {
+      if {![::iocb_node_allowed $node [dict get $::iocb_chain_kinds $sink]]} continue
       lassign $node node_net arrival node_x node_y
       set loads [expr {[llength [$node_net getITerms]] - 1}]
       if {$loads >= $tap_fanout || [lsearch -exact [dict get $entry tried] [$node_net getName]] >= 0} {
         continue
       }
       set distance [::iocb_distance $x $y $node_x $node_y]
+      set kind [dict get $::iocb_chain_kinds $sink]
       if {$::iocb_offset_route eq "global" \
-          && int($distance / $::iocb_repeater_step) < [llength [dict get $::iocb_repeaters $sink]]} {
+          && [::iocb_kind_count $kind $distance] < [llength [dict get $::iocb_repeaters $sink]]} {
         continue
       }
-      set cost [expr {abs($arrival + [dict get $entry base] + $chain_delay * $distance - $target) \
+      set cost [expr {abs($arrival + [dict get $entry base] + [::iocb_kind_delay $kind $distance] - $target) \
         + $chain_penalty * $distance}]
       if {$cost < $choice_cost} {
         set choice $node
@@ -399,7 +487,8 @@ dict for {sink hang} $hangs {
     ::iocb_supply $inst
     $inst setDoNotTouch 1
   }
-  lappend ::iocb_tap_results [list $sink $clock [$node_net getName] [llength [dict get $::iocb_repeaters $sink]]]
+  lappend ::iocb_tap_results [list $sink $clock [$node_net getName] [llength [dict get $::iocb_repeaters $sink]] \
+    [dict get $::iocb_chain_kinds $sink]]
 }
 global_connect
 foreach inst [$block getInsts] {
@@ -416,9 +505,9 @@ foreach inst [$block getInsts] {
 ::iocb_offset_estimate
 set means [::iocb_means]
 foreach result $::iocb_tap_results {
-  lassign $result sink clock node repeaters
+  lassign $result sink clock node repeaters kind
   set offset [expr {[::iocb_arrival $sink $clock] - [dict get $means $clock]}]
   set miss [expr {$offset - $::iocb_offset_scale * [dict get $::iocb_offset_intent $sink]}]
-  utl::info FLW 932 [format "%s on %s taps %s with %d repeaters: offset %.3f ns, %+.0f ps from intent" \
-    $sink $clock $node $repeaters [expr {1e9 * $offset}] [expr {1e12 * $miss}]]
+  utl::info FLW 932 [format "%s on %s taps %s with %d repeaters (%s): offset %.3f ns, %+.0f ps from intent" \
+    $sink $clock $node $repeaters $kind [expr {1e9 * $offset}] [expr {1e12 * $miss}]]
 }

@@ -125,12 +125,21 @@ foreach buffer [$block getInsts] {
   lappend chain $buffer
   set miss [expr {[::iocb_sink_offset $sink $means] - [dict get $intents $sink]}]
   set before $miss
-  set target [expr {$miss > 0 ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
+  # A late chain's cells are made one size larger, an early one's one size
+  # smaller: sg13g2_buf_8 to buf_16 or buf_4, and a branch's buf_16 to buf_8
+  # when it comes early.
   foreach inst $chain {
     if {abs($miss) <= $trim_limit} {
       break
     }
-    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    set master [[$inst getMaster] getName]
+    if {$miss > 0 && $master eq "sg13g2_buf_8"} {
+      set target sg13g2_buf_16
+    } elseif {$miss < 0 && $master eq "sg13g2_buf_8"} {
+      set target sg13g2_buf_4
+    } elseif {$miss < 0 && $master eq "sg13g2_buf_16"} {
+      set target sg13g2_buf_8
+    } else {
       continue
     }
     # The chain is dont_touch against the repair, not against this trim.
@@ -139,7 +148,7 @@ foreach buffer [$block getInsts] {
     set next [expr {[::iocb_sink_offset $sink $means] - [dict get $intents $sink]}]
     incr resized
     if {$next * $miss < 0 && abs($next) > abs($miss)} {
-      replace_cell [$inst getName] sg13g2_buf_8
+      replace_cell [$inst getName] $master
       $inst setDoNotTouch 1
       incr resized -1
       break
