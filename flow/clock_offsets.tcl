@@ -116,8 +116,8 @@ set means [::iocb_means]
 # Each pin gets a buffer of its own just outside the macro's halo, in the
 # channel that its pins face. The buffer's input taps the node of its own
 # domain's tree that brings the pin closest to its scheduled arrival, through
-# repeaters every 300 um when the node is far. Taps are chosen again from the
-# measured delay until the error settles.
+# repeaters every 300 um when the node is far (or a branch, see BRANCHES).
+# Taps are chosen again from the measured delay until the error settles.
 
 # The chains of an earlier pass are found by name, with their clock from the
 # mux that they lead back to.

@@ -68,7 +68,8 @@ repair_design_helper
 # The taps were chosen on global routes. On the routed extraction, a macro
 # clock pin more than 50 ps from its intent at slow gets the cells of its
 # chain resized one at a time, from the tap down: sg13g2_buf_8 to buf_16
-# where the pin is late and to buf_4 where it is early, until the miss is
+# where the pin is late and to buf_4 where it is early (a branch's buf_16 to
+# buf_8 where it is early), until the miss is
 # within 50 ps or changes sign. The domain means stay as they are, since a
 # chain drives no register. The trim follows the repair, because the
 # resizer stops on parasitics edited under it (EST-0104). Its moves of up to

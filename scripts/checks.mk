@@ -10,7 +10,7 @@ START_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: own-checks four-state-sim scan-shift-sim skew-schedule offset-slacks hold-share utilization-em \
-  four-state-bad scan-shift-bad skew-schedule-bad skew-schedule-over-bound hold-share-bad utilization-em-bad \
+  four-state-bad scan-shift-bad scan-shift-spare-bad skew-schedule-bad skew-schedule-over-bound hold-share-bad utilization-em-bad \
   utilization-em-unmatched-bad
 
 own-checks: four-state-sim scan-shift-sim skew-schedule hold-share utilization-em
@@ -45,6 +45,10 @@ four-state-bad:
 scan-shift-bad:
 	python3 tests/cases/cut_scan_link.py $(SCAN_NETLIST) $(CHECKS_WORK)/scan_shift_bad/scan_cut.v
 	scripts/scan_shift_sim $(CHECKS_WORK)/scan_shift_bad/scan_cut.v
+
+scan-shift-spare-bad:
+	python3 tests/cases/spare_flop_enabled.py $(SCAN_NETLIST) $(CHECKS_WORK)/scan_shift_bad/spare_enabled.v
+	scripts/scan_shift_sim $(CHECKS_WORK)/scan_shift_bad/spare_enabled.v
 
 skew-schedule-bad:
 	SKEW_DB=$(SKEW_DB) SKEW_SPEF_DIR=$(SKEW_SPEF_DIR) SKEW_INTENT=tests/cases/skew_intent_wrong_offset.csv \
