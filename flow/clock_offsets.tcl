@@ -229,11 +229,14 @@ set repeater_step [ord::microns_to_dbu 300]
 # after its target (release 1.2 flow, tree stage). A pin that no chain can
 # reach in time gets a branch instead: its first repeater stands at the node,
 # so that the tree sees one input pin, and the rest every 600 um are
-# sg13g2_buf_16 on wires twice as wide and twice as far apart as the
-# default (rule iocb_clock_branch on Metal2 to Metal5), which halves their
-# resistance and their coupling. With the thin-metal estimate (2.5 ohm/um,
+# sg13g2_buf_16 on wires twice as far apart as the default (rule
+# iocb_clock_branch on Metal2 to Metal5, the spacing of the tree's own rule),
+# which halves their coupling. Wires of double width as well, to halve their
+# resistance, left three of the branch's nets open at their cells' pins in
+# the routed database, with six minimum-area faults (run rc12). With the
+# thin-metal estimate (2.5 ohm/um,
 # 0.16 fF/um at slow) the step of least delay per length for a 100 ps
-# repeater is sqrt(2 x 100 ps / rc) = 700 um at the default width; 600 um
+# repeater is sqrt(2 x 100 ps / rc) = 700 um; 600 um
 # keeps the wire's slew at the next repeater well under 150 ps. A stage then
 # costs about 170 ps, 0.28 ns/mm.
 set ::iocb_branch_step [ord::microns_to_dbu 600]
@@ -242,7 +245,7 @@ set ::iocb_branch_delay [expr {0.28e-9 / [ord::microns_to_dbu 1000]}]
 set ::iocb_branch_fixed 0.08e-9
 set ::iocb_branch_rule iocb_clock_branch
 if {[$block findNonDefaultRule $::iocb_branch_rule] eq "NULL"} {
-  create_ndr -name $::iocb_branch_rule -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+  create_ndr -name $::iocb_branch_rule -spacing {Metal2:Metal5 *2}
 }
 proc ::iocb_kind_count {kind distance} {
   if {$kind eq "branch"} {
