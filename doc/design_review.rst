@@ -340,3 +340,41 @@ reports. Each finding below names the failing case, its fix and the run that sho
      - The net is named ``clock_gate_clone_net_N``. The flow's other added cells and nets already differ in name
        (``clock_crossing_buffer_N`` and ``clock_crossing_N``, ``eco_limit_buffer_N`` and ``eco_limit_N``).
      - ``runs/rc9.rst``, ``runs/release_1_2.rst``
+   * - LR-22
+     - The base layers held no spare cells, so no functional fix could be made in metal and vias alone.
+     - serious
+     - Groups of spare cells stand over the logic area, every logic site within 150 um of one: a NAND, a NOR, two
+       inverters, a 2-to-1 multiplexer, an AND-OR, an OR-AND-invert, a buffer and two scan flops with reset in
+       each, inputs tied low through their own tie cells, outputs open, the flops' clock pins on the tree of their
+       region and balanced like any register, the flops off the scan chains (``flow/spares.tcl``). The integration
+       notes list each group with its place and cells.
+     - ``runs/dev_1_3.rst``, ``runs/release_1_3.rst``, ``doc/integration.rst``
+   * - LR-23
+     - Every attempt at ``u_response_buf.u_ram_lo/A_CLK`` drove a chain of sg13g2_buf_8 every 300 um from a node
+       of the register tree, and it stayed 189 to 324 ps late (release 1.2). The chain already started at the
+       tree's first buffer; each of its seven stages cost about 156 ps at slow, 15 to 20 ps of it wire, so the
+       repeaters' own delay bound it.
+     - serious
+     - A pin that no chain can bring within 250 ps of its aim gets a branch: a first sg13g2_buf_16 beside its tap
+       (which may be the test clock mux itself), then buf_16 every 600 um on wires of double spacing (rule
+       ``iocb_clock_branch``), chosen on placement and again on global routes like a chain
+       (``flow/clock_offsets.tcl``). Double width as well left three branch nets open at their pins after the
+       routed ECO (run rc12), so the rule widens nothing. The flow cannot hold one net to Metal4 and Metal5, so
+       the router chooses the layers.
+     - ``runs/dev_1_3.rst``, ``runs/release_1_3.rst``
+   * - LR-24
+     - Placement clumps because global placement packs the cells to its 0.60 target over 69% of the free core and
+       leaves the rest empty, and the 36% of cell area added after it (8,051 repair buffers, 61% of them on the
+       scan enable, the resets and the queues' selects; 1,493 tree buffers; hold cells) is legalized beside its
+       loads: bins over 90% go from 0.3% after placement to 14.3% at global route.
+     - moderate
+     - Cause recorded. A target density of 0.50 halved the bins over 90% but took setup at slow on global routes
+       from +0.119 to 0.000 ns and left a macro clock pin 503 ps off; it is not taken. The density stays 0.60,
+       and the spare groups take the emptiest sites near their places.
+     - ``runs/dev_1_3.rst``
+   * - LR-25
+     - The README, the release 1.2 record and the pending list counted 13 scheduled offsets and 12 of 13 passing
+       at slow; the schedule holds 12 (6 on fclk, 6 on lclk) and 7 pins at none, and 11 of the 12 passed.
+     - minor
+     - The counts are taken from the schedule's table, in the release 1.1 and 1.2 records too.
+     - ``runs/release_1_2.rst``
