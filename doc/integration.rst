@@ -1251,16 +1251,10 @@ Gates and ties are dont_touch.
 .. begin generated spares
 .. end generated spares
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-The release 1.0 run (commit 570aae4, runs/release_1_0.rst) is not signed off. The sign-off command fails on one
-item, and the project's skew check on two:
-
-- Four register clock pins are over the 150 ps slew limit at the typical corner (worst 196.5 ps at
-  ``u_link_egress.buffer_word[66]``). Their timing is signed off at every corner; the slew limit is a quality bar
-  of the tree.
-- Clock skew at the slow corner is 0.712 ns on fclk and 0.658 ns on lclk against 0.6 ns. It is met at typical
-  and fast. Port budgets count from each domain's mean arrival, and every port register is within 0.485 ns of it.
-- Four scheduled SRAM clock offsets arrive 152 to 245 ps later than their intent at slow (tolerance 150 ps). Setup
-  and hold at those SRAM pins are met at every corner.
+The release 1.3 run (rc13, commit 737f0f0, runs/release_1_3.rst) gives SIGNOFF PASS with 29 checks, and the
+project's own checks pass: skew, all 12 scheduled macro clock offsets within 150 ps at every corner, hold-buffer
+share, four-state reset, scan shift, utilization and current density. Setup at slow is +0.135 ns and hold at
+fast +0.073 ns in both modes. The figures of this document's generated tables name the run they come from.

@@ -180,3 +180,30 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 0 router markers, 0 in the kit's deck
      - 774,863
+   * - ``p1``, ``p2``, ``o1``, ``o2`` (``runs/dev_1_3.rst``)
+     - d2d3045
+     - global route: spare cells, the macro clock branch, a target density of 0.50 (``p2``)
+     - +0.119 (``p1``), -0.000 (``p2``) at global route
+     - 0
+     - +0.059 (``p1``), +0.078 (``p2``) at global route
+     - 0
+     - not routed
+     - n/a
+   * - ``rc12`` (``runs/release_1_3.rst``)
+     - d2d3045
+     - GDS, whole sign-off run on a clean clone of 0effcc0: SIGNOFF FAIL (three branch nets open)
+     - +0.165 signed off
+     - 0
+     - +0.077 signed off
+     - 0
+     - 6 minimum-area faults on the branch, in the router's check and the kit's deck
+     - 788,798
+   * - release 1.3, ``rc13`` (``runs/release_1_3.rst``)
+     - d2d3045
+     - GDS, whole sign-off run on a clean clone of 737f0f0: SIGNOFF PASS, own checks pass
+     - +0.135 signed off
+     - 0
+     - +0.073 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 788,692
