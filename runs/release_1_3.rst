@@ -131,3 +131,9 @@ Spare cells: 61 groups (49 with flops on fclk, 12 on lclk), 793 cells, 14,056 um
 Setup at slow is 38 ps under release 1.2's. Release 1.2's routed database had +0.213 ns before its ECO; this one
 had -0.016, and the ECO brought it to +0.135 at sign-off. Which paths moved, and whether the spare groups or the
 new tree taps moved them, was not read; the margin loss is listed as open.
+
+Clock trees per corner are in ``runs/release_1_3_clock_trees.rst``: port registers within 245 ps (fclk) and
+182 ps (lclk) of their domain's mean at slow, no register clock pin over 150 ps at any corner (worst 110.5 ps at
+slow). ``runs/route.png`` and ``runs/density.png`` are from this database (``make route-picture density-map``):
+15.4% of the free 20 um bins are over 90% and 15.6% under 5%, as in ``p1`` at global route (runs/dev_1_3.rst);
+the placement is unchanged from release 1.2 but for the spare groups.

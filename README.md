@@ -35,7 +35,7 @@ Figures are from the release 1.3 run (rc13, commit 737f0f0) unless noted; runs a
 | starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 62.3% routed | release 1.3 |
 | setup, func, slow / typical / fast | 0 | +0.135 / +1.242 / +1.877 (release 1.2: +0.173 at slow) ns; shift met | release 1.3 |
 | hold | 0 | +0.073 ns func fast, +0.073 ns shift fast | release 1.3 |
-| port registers within the clock window | 0.5 ns of the mean | 0.288 ns at slow, worst of both domains | release 1.3, runs/release_1_3_clock_trees.rst |
+| port registers within the clock window | 0.5 ns of the mean | 0.245 ns (fclk), 0.182 ns (lclk) at slow by the tree report; 0.288 ns by sign-off | release 1.3, runs/release_1_3_clock_trees.rst |
 | clock-pin slew at typical | 150 ps | 68.6 ps, none over | release 1.3 |
 | SRAM input slew | the pins' Liberty limit | none over (electrical check, 19 items) | release 1.3 |
 | insertion delay at slow | fclk 3.0 ns, lclk 2.7 ns | 2.335 / 2.303 ns | release 1.3, doc/skew_schedule.rst |
