@@ -74,7 +74,7 @@ south edge. Pins on the west and east edges are on Metal3, those on the north an
 
 .. begin generated pins
 
-From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
+From run release 1.3, rc13, commit 737f0f0 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +466,7 @@ their limits, measured from the port without a driver.
 
 .. begin generated clocks
 
-From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
+From run release 1.3, rc13, commit 737f0f0 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -481,74 +481,74 @@ From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
      - model, latest (ns)
    * - ``fclk``
      - slow
-     - 4801
-     - 0.922
-     - 2.036
-     - 2.516
-     - 0.940
-     - 2.365
+     - 4899
+     - 0.909
+     - 2.038
+     - 2.452
+     - 0.926
+     - 2.305
    * - ``lclk``
      - slow
-     - 1492
-     - 1.203
-     - 2.066
-     - 2.459
-     - 1.237
-     - 2.312
+     - 1516
+     - 1.135
+     - 2.020
+     - 2.419
+     - 1.166
+     - 2.274
    * - ``fclk``
      - typ
-     - 4801
-     - 0.564
-     - 1.288
-     - 1.575
-     - 0.576
-     - 1.482
+     - 4899
+     - 0.557
+     - 1.287
+     - 1.555
+     - 0.569
+     - 1.464
    * - ``lclk``
      - typ
-     - 1492
-     - 0.740
-     - 1.306
-     - 1.571
-     - 0.762
-     - 1.479
+     - 1516
+     - 0.703
+     - 1.278
+     - 1.532
+     - 0.723
+     - 1.442
    * - ``fclk``
      - fast
-     - 4801
-     - 0.361
-     - 0.866
-     - 1.055
-     - 0.370
-     - 0.995
+     - 4899
+     - 0.359
+     - 0.865
+     - 1.047
+     - 0.368
+     - 0.987
    * - ``lclk``
      - fast
-     - 1492
-     - 0.485
-     - 0.881
-     - 1.080
-     - 0.501
-     - 1.019
+     - 1516
+     - 0.464
+     - 0.863
+     - 1.034
+     - 0.478
+     - 0.975
    * - ``scan_clk``
      - slow
-     - 6293
-     - 1.746
-     - 2.914
-     - 3.427
+     - 6415
+     - 1.732
+     - 2.902
+     - 3.362
      - n/a
      - n/a
    * - ``scan_clk``
      - typ
-     - 6293
-     - 1.083
-     - 1.841
-     - 2.155
+     - 6415
+     - 1.073
+     - 1.829
+     - 2.125
      - n/a
      - n/a
    * - ``scan_clk``
      - fast
-     - 6293
-     - 0.717
-     - 1.245
-     - 1.478
+     - 6415
+     - 0.709
+     - 1.234
+     - 1.435
      - n/a
      - n/a
 
@@ -571,7 +571,7 @@ named, and they source no other file.
 
 .. begin generated budgets
 
-From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
+From run release 1.3, rc13, commit 737f0f0 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -587,170 +587,170 @@ From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
      - ``ahb_*`` inputs
      - ``fclk``
      - 3.900 / 0.000
-     - 6.038 / 1.934
-     - 5.253 / 1.223
-     - 4.810 / 0.823
+     - 6.040 / 1.936
+     - 5.252 / 1.222
+     - 4.809 / 0.821
    * - func
      - ``fab_*`` inputs
      - ``fclk``
      - 3.500 / 0.000
-     - 5.638 / 1.934
-     - 4.853 / 1.223
-     - 4.410 / 0.823
+     - 5.640 / 1.936
+     - 4.852 / 1.222
+     - 4.409 / 0.821
    * - func
      - ``fclk_rst_n``
      - ``fclk``
      - 3.943 / 0.000
-     - 6.082 / 1.934
-     - 5.297 / 1.223
-     - 4.854 / 0.823
+     - 6.083 / 1.936
+     - 5.296 / 1.222
+     - 4.852 / 0.821
    * - func
      - ``lclk_rst_n``
      - ``lclk``
      - 5.600 / 0.000
-     - 7.769 / 1.962
-     - 6.972 / 1.241
-     - 6.526 / 0.837
+     - 7.721 / 1.919
+     - 6.944 / 1.215
+     - 6.507 / 0.819
    * - func
      - ``link_*`` inputs
      - ``lclk``
      - 4.000 / 0.000
-     - 6.169 / 1.962
-     - 5.372 / 1.241
-     - 4.926 / 0.837
+     - 6.121 / 1.919
+     - 5.344 / 1.215
+     - 4.907 / 0.819
    * - func
      - ``scan_in[3:0]``
      - ``lclk``
      - 5.600 / 0.000
-     - 7.769 / 1.962
-     - 6.972 / 1.241
-     - 6.526 / 0.837
+     - 7.721 / 1.919
+     - 6.944 / 1.215
+     - 6.507 / 0.819
    * - func
      - ``scan_in[7:4]``
      - ``fclk``
      - 3.943 / 0.000
-     - 6.082 / 1.934
-     - 5.297 / 1.223
-     - 4.854 / 0.823
+     - 6.083 / 1.936
+     - 5.296 / 1.222
+     - 4.852 / 0.821
    * - func
      - ``ahb_*`` outputs
      - ``fclk``
      - 3.900 / 0.000
-     - 1.762 / -1.934
-     - 2.547 / -1.223
-     - 2.990 / -0.823
+     - 1.760 / -1.936
+     - 2.548 / -1.222
+     - 2.991 / -0.821
    * - func
      - ``fab_*`` outputs
      - ``fclk``
      - 3.500 / 0.000
-     - 1.362 / -1.934
-     - 2.147 / -1.223
-     - 2.590 / -0.823
+     - 1.360 / -1.936
+     - 2.148 / -1.222
+     - 2.591 / -0.821
    * - func
      - ``link_*`` outputs
      - ``lclk``
      - 4.000 / 0.000
-     - 1.831 / -1.962
-     - 2.628 / -1.241
-     - 3.074 / -0.837
+     - 1.879 / -1.919
+     - 2.656 / -1.215
+     - 3.093 / -0.819
    * - func
      - ``scan_out[3:0]``
      - ``lclk``
      - 5.600 / 0.000
-     - 3.431 / -1.962
-     - 4.228 / -1.241
-     - 4.674 / -0.837
+     - 3.479 / -1.919
+     - 4.256 / -1.215
+     - 4.693 / -0.819
    * - func
      - ``scan_out[7:4]``
      - ``fclk``
      - 3.943 / 0.000
-     - 1.805 / -1.934
-     - 2.590 / -1.223
-     - 3.033 / -0.823
+     - 1.804 / -1.936
+     - 2.591 / -1.222
+     - 3.035 / -0.821
    * - shift
      - ``ahb_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.060 / 2.768
-     - 11.933 / 1.749
-     - 11.308 / 1.182
+     - 13.047 / 2.757
+     - 11.921 / 1.736
+     - 11.296 / 1.172
    * - shift
      - ``fab_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.060 / 2.768
-     - 11.933 / 1.749
-     - 11.308 / 1.182
+     - 13.047 / 2.757
+     - 11.921 / 1.736
+     - 11.296 / 1.172
    * - shift
      - ``fclk_rst_n``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.060 / 2.768
-     - 11.933 / 1.749
-     - 11.308 / 1.182
+     - 13.047 / 2.757
+     - 11.921 / 1.736
+     - 11.296 / 1.172
    * - shift
      - ``lclk_rst_n``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.060 / 2.768
-     - 11.933 / 1.749
-     - 11.308 / 1.182
+     - 13.047 / 2.757
+     - 11.921 / 1.736
+     - 11.296 / 1.172
    * - shift
      - ``link_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.060 / 2.768
-     - 11.933 / 1.749
-     - 11.308 / 1.182
+     - 13.047 / 2.757
+     - 11.921 / 1.736
+     - 11.296 / 1.172
    * - shift
      - ``scan_en``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.060 / 2.768
-     - 11.933 / 1.749
-     - 11.308 / 1.182
+     - 13.047 / 2.757
+     - 11.921 / 1.736
+     - 11.296 / 1.172
    * - shift
      - ``scan_in[7:0]``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.060 / 2.768
-     - 11.933 / 1.749
-     - 11.308 / 1.182
+     - 13.047 / 2.757
+     - 11.921 / 1.736
+     - 11.296 / 1.172
    * - shift
      - ``test_mode``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.060 / 2.768
-     - 11.933 / 1.749
-     - 11.308 / 1.182
+     - 13.047 / 2.757
+     - 11.921 / 1.736
+     - 11.296 / 1.172
    * - shift
      - ``ahb_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.940 / -2.768
-     - 8.067 / -1.749
-     - 8.692 / -1.182
+     - 6.953 / -2.757
+     - 8.079 / -1.736
+     - 8.704 / -1.172
    * - shift
      - ``fab_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.940 / -2.768
-     - 8.067 / -1.749
-     - 8.692 / -1.182
+     - 6.953 / -2.757
+     - 8.079 / -1.736
+     - 8.704 / -1.172
    * - shift
      - ``link_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.940 / -2.768
-     - 8.067 / -1.749
-     - 8.692 / -1.182
+     - 6.953 / -2.757
+     - 8.079 / -1.736
+     - 8.704 / -1.172
    * - shift
      - ``scan_out[7:0]``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.940 / -2.768
-     - 8.067 / -1.749
-     - 8.692 / -1.182
+     - 6.953 / -2.757
+     - 8.079 / -1.736
+     - 8.704 / -1.172
 
 .. end generated budgets
 
@@ -788,7 +788,7 @@ hold margin than the model asks, or time them flat.
 
 .. begin generated arcs
 
-From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
+From run release 1.3, rc13, commit 737f0f0 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -800,221 +800,221 @@ From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
      - flat (ns)
      - flat, 5% derates and drivers (ns)
    * - slow
-     - ``link_rx_data[62]``
+     - ``link_rx_data[54]``
      - setup
-     - -0.439
-     - -0.439
-     - -0.160
+     - -0.435
+     - -0.435
+     - -0.159
    * - slow
-     - ``link_rx_data[62]``
+     - ``link_rx_data[54]``
      - hold
-     - 0.564
-     - 0.564
-     - 0.633
+     - 0.556
+     - 0.556
+     - 0.624
    * - slow
-     - ``fab_rsp_data[43]``
+     - ``fab_rsp_data[48]``
      - setup
-     - -0.626
-     - -0.626
-     - -0.478
+     - -0.502
+     - -0.502
+     - -0.350
    * - slow
-     - ``fab_rsp_data[43]``
+     - ``fab_rsp_data[48]``
      - hold
-     - 0.741
-     - 0.741
-     - 0.892
+     - 0.622
+     - 0.622
+     - 0.776
    * - slow
      - ``ahb_hwdata[3]``
      - setup
-     - 0.400
-     - 0.400
-     - 0.630
+     - 0.434
+     - 0.434
+     - 0.668
    * - slow
      - ``ahb_hwdata[3]``
      - hold
-     - 0.553
-     - 0.553
-     - 0.698
+     - 0.501
+     - 0.501
+     - 0.635
    * - slow
      - ``link_ready``
      - clock to output, latest
-     - 3.524
-     - 3.524
-     - 3.732
+     - 3.325
+     - 3.326
+     - 3.522
    * - slow
      - ``link_ready``
      - clock to output, earliest
-     - 3.524
-     - 3.514
-     - 3.366
+     - 3.325
+     - 3.320
+     - 3.181
    * - slow
      - ``fab_req_valid``
      - clock to output, latest
-     - 2.957
-     - 2.957
-     - 3.137
+     - 3.012
+     - 3.012
+     - 3.194
    * - slow
      - ``fab_req_valid``
      - clock to output, earliest
-     - 2.957
-     - 2.926
-     - 2.809
+     - 3.012
+     - 2.982
+     - 2.861
    * - slow
      - ``ahb_hrdata[0]``
      - clock to output, latest
-     - 2.931
-     - 2.932
-     - 3.110
+     - 2.981
+     - 2.982
+     - 3.163
    * - slow
      - ``ahb_hrdata[0]``
      - clock to output, earliest
-     - 2.931
-     - 2.909
-     - 2.793
+     - 2.981
+     - 2.960
+     - 2.841
    * - typ
-     - ``link_rx_data[62]``
+     - ``link_rx_data[54]``
      - setup
-     - -0.319
-     - -0.319
-     - -0.155
+     - -0.309
+     - -0.309
+     - -0.147
    * - typ
-     - ``link_rx_data[62]``
+     - ``link_rx_data[54]``
      - hold
-     - 0.388
-     - 0.388
-     - 0.442
-   * - typ
-     - ``fab_rsp_data[43]``
-     - setup
-     - -0.446
-     - -0.446
-     - -0.354
-   * - typ
-     - ``fab_rsp_data[43]``
-     - hold
-     - 0.513
-     - 0.513
-     - 0.606
-   * - typ
-     - ``ahb_hwdata[3]``
-     - setup
-     - 0.172
-     - 0.172
-     - 0.311
-   * - typ
-     - ``ahb_hwdata[3]``
-     - hold
-     - 0.404
-     - 0.404
-     - 0.494
-   * - typ
-     - ``link_ready``
-     - clock to output, latest
-     - 2.203
-     - 2.204
-     - 2.332
-   * - typ
-     - ``link_ready``
-     - clock to output, earliest
-     - 2.203
-     - 2.199
-     - 2.106
-   * - typ
-     - ``fab_req_valid``
-     - clock to output, latest
-     - 1.858
-     - 1.859
-     - 1.970
-   * - typ
-     - ``fab_req_valid``
-     - clock to output, earliest
-     - 1.858
-     - 1.839
-     - 1.764
-   * - typ
-     - ``ahb_hrdata[0]``
-     - clock to output, latest
-     - 1.843
-     - 1.844
-     - 1.955
-   * - typ
-     - ``ahb_hrdata[0]``
-     - clock to output, earliest
-     - 1.843
-     - 1.831
-     - 1.757
-   * - fast
-     - ``link_rx_data[62]``
-     - setup
-     - -0.243
-     - -0.243
-     - -0.144
-   * - fast
-     - ``link_rx_data[62]``
-     - hold
-     - 0.293
-     - 0.293
-     - 0.335
-   * - fast
-     - ``fab_req_crd_np``
-     - setup
-     - -0.330
-     - -0.330
-     - -0.275
-   * - fast
-     - ``fab_req_crd_np``
-     - hold
-     - 0.367
-     - 0.367
+     - 0.377
+     - 0.377
      - 0.428
+   * - typ
+     - ``fab_rsp_data[48]``
+     - setup
+     - -0.370
+     - -0.370
+     - -0.277
+   * - typ
+     - ``fab_rsp_data[48]``
+     - hold
+     - 0.440
+     - 0.440
+     - 0.535
+   * - typ
+     - ``ahb_hwdata[3]``
+     - setup
+     - 0.207
+     - 0.207
+     - 0.348
+   * - typ
+     - ``ahb_hwdata[3]``
+     - hold
+     - 0.374
+     - 0.374
+     - 0.459
+   * - typ
+     - ``link_ready``
+     - clock to output, latest
+     - 2.086
+     - 2.086
+     - 2.209
+   * - typ
+     - ``link_ready``
+     - clock to output, earliest
+     - 2.086
+     - 2.078
+     - 1.990
+   * - typ
+     - ``fab_req_valid``
+     - clock to output, latest
+     - 1.888
+     - 1.888
+     - 2.001
+   * - typ
+     - ``fab_req_valid``
+     - clock to output, earliest
+     - 1.888
+     - 1.870
+     - 1.793
+   * - typ
+     - ``ahb_hrdata[0]``
+     - clock to output, latest
+     - 1.869
+     - 1.870
+     - 1.983
+   * - typ
+     - ``ahb_hrdata[0]``
+     - clock to output, earliest
+     - 1.869
+     - 1.857
+     - 1.781
+   * - fast
+     - ``link_rx_data[54]``
+     - setup
+     - -0.231
+     - -0.231
+     - -0.134
+   * - fast
+     - ``link_rx_data[54]``
+     - hold
+     - 0.281
+     - 0.281
+     - 0.321
+   * - fast
+     - ``fab_rsp_data[48]``
+     - setup
+     - -0.280
+     - -0.280
+     - -0.219
+   * - fast
+     - ``fab_rsp_data[48]``
+     - hold
+     - 0.325
+     - 0.325
+     - 0.388
    * - fast
      - ``ahb_hwdata[3]``
      - setup
-     - 0.040
-     - 0.040
-     - 0.129
+     - 0.067
+     - 0.067
+     - 0.157
    * - fast
      - ``ahb_hwdata[3]``
      - hold
-     - 0.300
-     - 0.300
-     - 0.360
+     - 0.282
+     - 0.282
+     - 0.339
    * - fast
      - ``link_ready``
      - clock to output, latest
-     - 1.469
-     - 1.469
-     - 1.553
+     - 1.394
+     - 1.395
+     - 1.475
    * - fast
      - ``link_ready``
      - clock to output, earliest
-     - 1.469
-     - 1.466
-     - 1.402
+     - 1.394
+     - 1.390
+     - 1.330
    * - fast
      - ``fab_req_valid``
      - clock to output, latest
-     - 1.249
-     - 1.249
-     - 1.322
+     - 1.266
+     - 1.266
+     - 1.340
    * - fast
      - ``fab_req_valid``
      - clock to output, earliest
-     - 1.249
-     - 1.242
-     - 1.190
+     - 1.266
+     - 1.259
+     - 1.206
    * - fast
      - ``ahb_hrdata[0]``
      - clock to output, latest
-     - 1.224
-     - 1.225
-     - 1.297
+     - 1.235
+     - 1.236
+     - 1.309
    * - fast
      - ``ahb_hrdata[0]``
      - clock to output, earliest
-     - 1.224
-     - 1.215
-     - 1.164
+     - 1.235
+     - 1.226
+     - 1.175
 
 .. end generated arcs
 
@@ -1027,7 +1027,7 @@ between the SRAM macros. The chip's TopMetal2 straps cross the stripes east-west
 
 .. begin generated supply
 
-From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
+From run release 1.3, rc13, commit 737f0f0 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1060,9 +1060,9 @@ adds to it and must be budgeted by the chip. The current is that of the testbenc
 
 .. begin generated power
 
-From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
+From run release 1.3, rc13, commit 737f0f0 (make views-doc).
 
-The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 55.95 mW at 1.20 V.
+The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 58.23 mW at 1.20 V.
 
 .. list-table::
    :header-rows: 1
@@ -1071,11 +1071,11 @@ The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 55.95 mW
      - current (mA)
      - static drop
    * - VDD
-     - 46.6
-     - 1.48 mV (0.123%)
+     - 48.5
+     - 1.35 mV (0.113%)
    * - VSS
-     - 46.6
-     - 1.23 mV (0.102%)
+     - 48.5
+     - 1.23 mV (0.103%)
 
 .. end generated power
 
@@ -1151,7 +1151,7 @@ shift simulation (``make scan-shift-sim``) flushes a pattern through each chain 
 
 .. begin generated scan
 
-From the release 1.2 run (rc11, commit cabf66d), by make views-doc.
+From run release 1.3, rc13, commit 737f0f0 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1249,6 +1249,387 @@ function stitches it then. Spare cells are named ``spare_<group>_<cell>``, their
 Gates and ties are dont_touch.
 
 .. begin generated spares
+
+From run release 1.3, rc13, commit 737f0f0 (make views-doc).
+
+61 groups, 12 with flops on ``lclk``, 49 with flops on ``fclk``: 793 cells, 14054.4 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - centre (um)
+     - farthest cell from centre (um)
+     - cells
+     - masters
+   * - 0
+     - ``lclk``
+     - 141.3, 228.4
+     - 30.1
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 1
+     - ``fclk``
+     - 318.5, 239.7
+     - 23.4
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 2
+     - ``fclk``
+     - 501.3, 228.1
+     - 23.3
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 3
+     - ``fclk``
+     - 683.7, 239.7
+     - 27.4
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 4
+     - ``fclk``
+     - 861.5, 206.9
+     - 29.4
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 5
+     - ``fclk``
+     - 1043.8, 226.1
+     - 18.4
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 6
+     - ``fclk``
+     - 1228.5, 228.4
+     - 27.4
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 7
+     - ``fclk``
+     - 1371.5, 228.7
+     - 30.5
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 8
+     - ``fclk``
+     - 1597.5, 270.9
+     - 33.3
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 9
+     - ``fclk``
+     - 1783.9, 229.6
+     - 27.3
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 10
+     - ``fclk``
+     - 1950.6, 240.0
+     - 23.4
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 11
+     - ``lclk``
+     - 137.0, 464.8
+     - 38.5
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 12
+     - ``lclk``
+     - 288.0, 465.7
+     - 31.3
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 13
+     - ``lclk``
+     - 496.7, 467.1
+     - 38.6
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 14
+     - ``fclk``
+     - 664.5, 511.3
+     - 42.6
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 15
+     - ``lclk``
+     - 871.9, 469.4
+     - 42.8
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 16
+     - ``lclk``
+     - 1061.7, 465.1
+     - 32.7
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 17
+     - ``lclk``
+     - 1212.6, 464.8
+     - 28.0
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 18
+     - ``lclk``
+     - 1440.8, 519.2
+     - 30.4
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 19
+     - ``fclk``
+     - 1602.8, 489.8
+     - 50.0
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 20
+     - ``fclk``
+     - 1779.9, 496.5
+     - 30.9
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 21
+     - ``fclk``
+     - 1964.5, 495.0
+     - 43.3
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 22
+     - ``fclk``
+     - 108.7, 634.9
+     - 32.4
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 23
+     - ``fclk``
+     - 336.7, 661.4
+     - 28.9
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 24
+     - ``fclk``
+     - 465.5, 627.6
+     - 25.9
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 25
+     - ``fclk``
+     - 665.6, 679.4
+     - 55.4
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 26
+     - ``fclk``
+     - 848.6, 630.0
+     - 31.4
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 27
+     - ``fclk``
+     - 1038.3, 594.8
+     - 31.8
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 28
+     - ``fclk``
+     - 1208.0, 659.9
+     - 30.8
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 29
+     - ``fclk``
+     - 1421.7, 609.0
+     - 25.9
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 30
+     - ``fclk``
+     - 1630.5, 636.9
+     - 18.8
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 31
+     - ``fclk``
+     - 1782.0, 629.1
+     - 32.8
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 32
+     - ``fclk``
+     - 1959.1, 608.1
+     - 32.3
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 33
+     - ``fclk``
+     - 122.3, 818.7
+     - 37.3
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 34
+     - ``fclk``
+     - 311.6, 819.5
+     - 30.2
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 35
+     - ``fclk``
+     - 490.4, 818.1
+     - 32.8
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 36
+     - ``fclk``
+     - 672.8, 818.1
+     - 29.6
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 37
+     - ``fclk``
+     - 860.0, 860.5
+     - 23.8
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 38
+     - ``fclk``
+     - 1029.4, 805.6
+     - 40.7
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 39
+     - ``fclk``
+     - 1237.5, 808.5
+     - 33.6
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 40
+     - ``fclk``
+     - 1387.8, 788.7
+     - 33.5
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 41
+     - ``fclk``
+     - 1570.8, 821.3
+     - 29.3
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 42
+     - ``fclk``
+     - 1778.9, 825.9
+     - 48.3
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 43
+     - ``fclk``
+     - 1955.2, 804.1
+     - 49.3
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 44
+     - ``lclk``
+     - 122.5, 990.2
+     - 23.2
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 45
+     - ``lclk``
+     - 312.1, 986.7
+     - 30.6
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 46
+     - ``lclk``
+     - 487.7, 1000.4
+     - 35.0
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 47
+     - ``lclk``
+     - 649.0, 998.9
+     - 30.0
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 48
+     - ``fclk``
+     - 832.2, 999.2
+     - 25.1
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 49
+     - ``fclk``
+     - 1056.4, 968.7
+     - 19.8
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 50
+     - ``fclk``
+     - 1225.1, 936.4
+     - 27.1
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 51
+     - ``fclk``
+     - 1369.5, 939.0
+     - 59.5
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 52
+     - ``fclk``
+     - 1553.7, 935.3
+     - 31.1
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 53
+     - ``fclk``
+     - 1767.6, 935.8
+     - 34.0
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 54
+     - ``fclk``
+     - 2002.2, 1015.8
+     - 19.1
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 55
+     - ``fclk``
+     - 1979.5, 1177.5
+     - 35.5
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 56
+     - ``fclk``
+     - 1651.7, 1092.0
+     - 28.9
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 57
+     - ``fclk``
+     - 1463.6, 1091.7
+     - 20.2
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 58
+     - ``fclk``
+     - 1172.4, 1090.2
+     - 22.8
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 59
+     - ``fclk``
+     - 1829.1, 1087.9
+     - 35.5
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+   * - 60
+     - ``fclk``
+     - 961.0, 1090.8
+     - 25.9
+     - 13
+     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+
 .. end generated spares
 
 Sign-off status

@@ -84,7 +84,7 @@ Figures are from the release 1.3 run (rc13, commit 737f0f0) unless noted; runs a
 - SRAM-pin slew: the ECO repairs the nets that its own hold repair makes, then buffers and reroutes every net over
   90% of a slew or capacitance limit on the routed extraction until none is over (runs/rc8.rst).
 - The offset counts of the release 1.1 and 1.2 records: 12 scheduled pins and 7 at none (LR-25).
-- Hand-off views by `make views`, each read back by its own check. The generated tables of doc/integration.rst name their run (release 1.2, rc11, where not yet rebuilt from rc13).
+- Hand-off views by `make views`, each read back by its own check, rebuilt from the release 1.3 database (`make views-doc` in the rc13 clone); doc/integration.rst's generated tables, the spare groups among them, are from it.
 
 ## What is open
 
