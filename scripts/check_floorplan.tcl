@@ -396,10 +396,35 @@ proc first_stage {inst} {
   return [expr {[clock_port [$source findITerm CLK]] ne [clock_port [$inst findITerm CLK]]}]
 }
 
+# Spare flops (flow/spares.tcl) stand outside the chains. A flop counts as a
+# spare only if it is named so, its D, SCD, SCE and RESET_B are driven by
+# tie-low cells and its Q is open; any other flop off the chains fails.
+proc spare_flop {inst} {
+  if {![regexp {^spare_\d+_flop_\d+$} [$inst getName]]} {
+    return 0
+  }
+  foreach pin {D SCD SCE RESET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return 0
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+      return 0
+    }
+  }
+  set q [$inst findITerm Q]
+  return [expr {$q eq "NULL" || [$q getNet] eq "NULL"}]
+}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    incr scan_flops
+    if {[spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set chains {}
@@ -440,7 +465,7 @@ if {[llength $chains] == 0} {
 } else {
   set summary [lmap chain $chains {format "%d:%d %s" {*}$chain}]
   verdict scan_chains [expr {[llength $chains] == 8 && [llength $problems] == 0 && $chained == $scan_flops}] \
-    "[llength $chains] chains over $chained of $scan_flops scan flops ([join $summary {, }]) $problems"
+    "[llength $chains] chains over $chained of $scan_flops scan flops ([join $summary {, }]), $spare_flops spare flops off the chains $problems"
 }
 
 if {$failures} {
