@@ -137,3 +137,8 @@ Clock trees per corner are in ``runs/release_1_3_clock_trees.rst``: port registe
 slow). ``runs/route.png`` and ``runs/density.png`` are from this database (``make route-picture density-map``):
 15.4% of the free 20 um bins are over 90% and 15.6% under 5%, as in ``p1`` at global route (runs/dev_1_3.rst);
 the placement is unchanged from release 1.2 but for the spare groups.
+
+After the run: the floorplan check of CI (``make flow-check``, scripts/check_floorplan.tcl) counted the 122 spare
+flops as flops on no chain and failed on a clean clone of 6d4bb88 ("8 chains over 6274 of 6396 scan flops"). It
+now sets a flop aside on the same terms as the scan shift check (commit 56687ae), and passes on that placement.
+``make signoff`` does not run it, so the release run is not touched by the change.
