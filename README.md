@@ -95,6 +95,8 @@ Figures are from the release 1.3 run (rc13, commit 737f0f0) unless noted; runs a
 - Hold at fast in the functional mode is +0.073 ns, 4 ps under release 1.2 (shift mode rose from +0.024 to +0.073).
 - Placement is clumped (LR-20, LR-24): the cause is found (runs/dev_1_3.rst) and a target density of 0.50 was
   tried at global route and not taken, since it cost setup and moved a macro clock pin 503 ps off.
+- CI took 22 min 42 s on a clean clone of 56687ae, over the 20-minute aim (12 min 38 s on 668c4d7); most of it
+  is the placement repair stage, and the cause of the difference has not been read.
 - The flow cannot hold one net to Metal4 and Metal5, and the branch's double-width rule broke its wires, so the
   branch runs on double-spaced wires of default width on the layers the router chose.
 
@@ -108,7 +110,7 @@ SG13G2 kit ($PDK_ROOT) and, for `make model` only, rumur and a C compiler.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command (12 min 38 s on a clean clone of 668c4d7, with an empty HOME): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
+| `.ci/run` | the test command (22 min 42 s on a clean clone of 56687ae, with an empty HOME; over the 20-minute aim, and 12 min 38 s on 668c4d7): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models and their broken variants |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, results in build/flow (8 threads, `FLOW_THREADS`) |
