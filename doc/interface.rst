@@ -386,6 +386,8 @@ Ordering and outcomes
      - sent only after the write-done of every older posted write of its stream, so a read returns the written data
    * - the same with ``pass_pw``
      - may be sent before those write-dones, so a read returns either old or new data
+   * - the same with ``pass_pw`` while ``CTRL.STRICT_ORDER`` is 1
+     - as without ``pass_pw``: sent only after those write-dones, so a read returns the written data
    * - request behind a posted write of another stream
      - no order, the outcome is free
    * - two reads of one line
@@ -402,6 +404,16 @@ Ordering and outcomes
      - completed reads wait, holding their slots; posted writes carry on
    * - queue or buffer full
      - cannot happen while the link layer keeps to its credits
+
+``CTRL.STRICT_ORDER`` changes only how a non-posted request is ordered against the posted writes of its own stream.
+The bridge takes the bit when the request enters the non-posted queue, a few cycles after its command beat, and the
+request keeps that ordering until it is sent. A write to the bit therefore affects only requests that enter the
+queue later. A request whose command beat arrives after the write's data phase takes the new value, one whose command
+beat arrived at least 1 us before it keeps the old value, and one in between may be ordered either way. A request
+already queued with the bit at 1 still waits for the write-dones after the bit is cleared, and one queued
+with the bit at 0 may still pass them after the bit is set. Posted writes, requests of other streams, non-posted
+requests among themselves and responses are the same with the bit at 0 or 1. With the bit at 0 the bridge behaves
+exactly as release 1.3.
 
 Register port
 -------------
@@ -473,14 +485,22 @@ Unmapped addresses read 0 and ignore writes, and writes to read-only fields are 
      - ``ID``
      - 31:0
      - RO
-     - 0x10CB_xx01
-     - Bits 15:8 give ``POSTED_DEPTH``.
+     - 0x10CB_xx02
+     - Bits 15:8 give ``POSTED_DEPTH``. Bits 7:0 give the revision, 0x01 up to release 1.3 and 0x02 from
+       release 1.4.
    * - 0x004
      - ``CTRL``
      - 0 ``ISSUE_ENABLE``
      - RW
      - 1
      - 0 stops new requests to the fabric. Issued ones complete.
+   * - 0x004
+     - ``CTRL``
+     - 1 ``STRICT_ORDER``
+     - RW
+     - 0
+     - 1 orders every non-posted request as one without ``pass_pw``. It is taken when the request enters the
+       non-posted queue.
    * - 0x008
      - ``PROBE_COUNT``
      - 2:0

@@ -97,7 +97,8 @@ Ordering unit
 - O0 pops the command crossings. A posted command enters the posted queue. A non-posted command enters the non-posted
   queue only after every posted command with a lower stamp has entered the posted queue. Its dependency vector is then
   set to the older posted entries of its ``unit_id`` (none with ``pass_pw``), taken from the next-cycle valid bits so
-  that a write-done in the same cycle leaves no bit set.
+  that a write-done in the same cycle leaves no bit set. While ``CTRL.STRICT_ORDER`` is 1, ``pass_pw`` is ignored
+  in this step, so the request gets the vector of one without ``pass_pw``.
 - O1 selects the next request. The posted head goes when its first data beat is readable and a posted fabric credit
   is held. The non-posted head goes when its vector is clear, all its data beats are readable (writes) and it holds a
   non-posted credit and a free tag, and for a read also a probe credit and a free slot. Posted requests go first, but
@@ -273,6 +274,12 @@ doc/interface.rst. The rules that produce them are these.
 - A non-posted request without ``pass_pw`` leaves only after the write-done of every older posted write of its
   stream. The stamp and the dependency vector of the ordering unit implement this, including writes that have issued
   and not yet completed.
+- While ``CTRL.STRICT_ORDER`` is 1, a non-posted request is ordered as one without ``pass_pw``. The bit is sampled in
+  O0, in the cycle in which the request enters the non-posted queue, and only the dependency vector holds its effect.
+  A ``pass_pw`` read queued under the bit behind posted writes of its stream therefore waits for their write-dones
+  and returns the written data, also if the bit is cleared while it waits. A request queued with the bit at 0 keeps
+  its empty vector when the bit is set. Posted writes, responses and the order of non-posted requests among
+  themselves do not depend on the bit.
 - Non-posted requests leave in arrival order among themselves.
 - A DMA read is a coherent read on the non-posted channel and a read probe with the same tag in the same cycle. It
   completes with 8 memory data beats and ``PROBE_COUNT`` probe responses. Dirty probe data replaces memory data beat
@@ -681,6 +688,17 @@ to move the count. The outline follows by the same steps as above.
   starts at 52.7%.
 - The die adds 10.08 um at the west and east and 11.34 um at the south and north, which keeps the rows on the site
   grid: the die is 2040.48 x 1285.20 um and the core runs from (10.08, 11.34) to (2030.40, 1273.86) um.
+
+One change of function follows the freeze. The specification was changed after RTL freeze to add
+``CTRL.STRICT_ORDER`` (bit 1 of 0x004) and to give the revision in ``ID`` bits 7:0, which read 0x01 up to release
+1.3 and 0x02 from release 1.4. Release 1.3 is already laid out and its base masks are made, so release 1.4 delivers
+the change as a metal-only change on release 1.3's layout, wired into its spare cells. The frozen sources in rtl/
+and tb/ stay as release 1.3 left them, so that make still rebuilds release 1.3's database. The RTL change is kept as
+a patch, eco/rtl.patch, and the matching testbench change as eco/tb.patch. ``make eco-sources`` applies both to a
+copy of the sources, and release 1.4 is built and signed off from that copy with its own configuration. The change
+adds one register bit and its read-back in ``ahb_regs``, one port on ``ordering_unit`` and one gate on the
+``pass_pw`` term of the dependency vector. With the bit at its reset value of 0 the block behaves exactly as release
+1.3.
 
 Posted queue depth
 ~~~~~~~~~~~~~~~~~~

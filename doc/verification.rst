@@ -216,3 +216,165 @@ in the final netlist, 34 of them XOR or XNOR, on paths 15 to 20 cells deep. To p
 show that two differently built 24-input adders give the same carries, and its solver stops at its effort limit. Bit 0
 is the parity of the 24 bits, an XOR tree in both forms, and is proved. ``posted_in_use`` drives only the
 ``POSTED_IN_USE`` field of ``STATUS``.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``CTRL.STRICT_ORDER`` and the revision field of ``ID`` (doc/interface.rst). Its testbench is
+eco/tb.patch, which ``make eco-sources`` applies to a copy of tb/ together with the RTL patch, and it keeps the
+twelve runs. Every case of release 1.3 is unchanged, except that the expected revision in ``ID`` is now 0x02, both at
+power-on in every run and in the registers run. The new cases are appended to the ordering, hub_reset, registers and
+random runs, after what those runs already did.
+
+The reference model keeps the value that the bench last wrote to ``CTRL.STRICT_ORDER`` and records, for every
+non-posted request, the value under which it entered the non-posted queue. The check that a request leaves only
+after the write-done of every older posted write of its stream now applies to every request without PassPW and to
+every request queued with the bit at 1. Entry into the queue is not visible at the ports, so a request whose
+command beat came less than 1 us before a change of the bit is left free, as doc/interface.rst allows. The cases
+below also check the other direction, that a PassPW request queued with the bit at 0 does pass the posted writes of
+its stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it checks
+   * - ``ordering``
+     - ``CTRL`` after power-on
+     - Reads 0x1, so ``STRICT_ORDER`` resets to 0.
+   * - ``ordering``
+     - bit at 1, on two streams
+     - Three posted writes of one stream with their write-dones held, then a PassPW read of another stream, and a
+       PassPW read and a PassPW non-posted write of the same stream. The other stream's read must leave. The read
+       and the write of the stream must still be queued 200 cycles after the last posted write has left, and again
+       after the write-dones of the two younger writes. They leave only after the oldest write-done, and the read
+       returns the written line.
+   * - ``ordering``
+     - bit at 0, same traffic
+     - The read and the write of the stream must leave while all three write-dones are held.
+   * - ``ordering``
+     - bit cleared in mid-traffic
+     - A PassPW read is queued with the bit at 1 behind a posted write whose write-done is held, and the bit is then
+       cleared. The read must still wait for the write-done and return the written line.
+   * - ``ordering``
+     - bit set in mid-traffic
+     - With ``ISSUE_ENABLE`` at 0, a PassPW read is queued behind two posted writes with the bit at 0, and ``CTRL`` is
+       then written with 0x2. ``CTRL`` must read 0x2, no request may leave and ``POSTED_IN_USE`` must be 2. A second
+       PassPW read is queued and ``ISSUE_ENABLE`` is set. The first read must leave while the write-dones are held,
+       and the second must wait for them.
+   * - ``hub_reset``
+     - reset value after a hub reset
+     - The bit is set, 60 random requests are sent and a hub reset comes in mid-traffic. ``CTRL`` must read 0x1 in the
+       first access after it, and the bit-0 case above must pass without a write to ``CTRL``.
+   * - ``registers``
+     - read-back beside ``ISSUE_ENABLE``
+     - ``CTRL`` reads 0x1 before the bit is written, 0x3 after writing 0x3, 0x0 after writing 0xFFFF_FFFC and 0x2
+       after writing 0xFFFF_FFFE. With 0x2, posted writes and reads (one with PassPW) must not leave for 200 cycles.
+       After 0x3 they drain, and after 0x1 the register reads 0x1.
+   * - ``random +seed=1``, ``random +seed=2``
+     - bit changed at random points
+     - 400 more random requests, with write-done delays of 10 to 60 cycles and the bit toggled before about one
+       request in 25. Every request is checked by the reference model as above.
+   * - every run
+     - ``ID`` revision
+     - ``ID`` bits 7:0 read 0x02 at power-on.
+
+The message model (doc/models.rst) carries the bit as a register that one rule may change twice in a run, at any
+point, also while requests taken under the other value wait in the non-posted queue. It records the bit when a
+request is queued, and at issue it asserts that a request queued with the bit at 1 has no older posted write of its
+stream without its write-done ("request taken with STRICT_ORDER passed an older posted write of its stream"). The
+older writes are recorded from the bit and PassPW directly, apart from the dependency vector that the issue rule
+reads. A read queued with the bit at 1 is also held to the data property of a read without PassPW. The broken
+variant messages-ignore-strict builds the dependency vector from PassPW alone, as release 1.3 does, and fails that
+property. The pipeline model is unchanged, because the bit changes only the PassPW term of a new vector, whose timing
+it already checks for requests without PassPW.
+
+.. list-table:: Model runs with the bit (``make model``)
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time (s)
+     - result
+   * - messages
+     - 10,837,450
+     - 60,485,738
+     - 211
+     - no error, all covers hit
+   * - messages-ignore-strict
+     - 925
+     - 2,010
+     - 0
+     - fails the STRICT_ORDER property, as required
+   * - messages-queued-only
+     - 1,054
+     - 2,197
+     - 0
+     - fails the order property, as required
+   * - pipeline
+     - 4,639,248
+     - 44,682,874
+     - 289
+     - no error, all covers hit
+
+The bit multiplies the message model's states by about five. These times were taken on a machine loaded with other
+work (a load of about 15 on 15 cores), at half to two thirds of the speed of the earlier runs, so both good models
+stayed within the five-minute limit with little margin. The other broken variants fail as before.
+
+Sign-off of the patched design, ``signoff run signoff/issoire_iocb_eco_1_4.toml --only
+lock,design,bench,coverage,mutants`` (run folder build/signoff/eco_fn), gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - all 12 runs pass
+   * - coverage, lines
+     - 99.775% (888 of 890)
+   * - coverage, branches
+     - 98.98% (291 of 294)
+   * - mutants, all
+     - 28 of 30 (bar 26), survivors 13 and 17
+   * - mutants, control
+     - 19 of 20 (bar 14), survivor 98
+
+The draw holds no mutant in the new logic, and the three survivors are those of release 1.3 described above. We
+therefore also ran two hand-made changes of the patched RTL with the full bench, outside sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - runs that fail, first failure
+   * - ``strict_order`` reset to 1 in ``ahb_regs``
+     - ordering (``CTRL`` after power-on reads 0x3) and hub_reset (``CTRL`` after the hub reset reads 0x3)
+   * - ``pass_posted`` tied to 0 in ``ordering_unit``, so every request is ordered
+     - ordering and hub_reset (the PassPW read of the bit-0 case is never sent while the write-dones are held)
+
+The random runs check only that no request passes where it must not. They cannot show a request that is held
+without need, which only the directed bit-0 cases do.
+
+On release 1.3's RTL the patched testbench fails every run at the ``ID`` check of power-on, with ``ID reads
+10cb1801`` (run folder build/signoff/eco_fn_bad). With the three ``ID`` checks relaxed to revision 0x01 in a scratch
+copy of the testbench (run folder build/signoff/eco_fn_relaxed), the runs that hold new cases fail at them and the
+other seven pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first failure on release 1.3
+   * - ``ordering``
+     - request 557 (unit 24) sent before the write-done of older posted write 553
+   * - ``hub_reset``
+     - request 947 (unit 1) sent before the write-done of older posted write 945
+   * - ``registers``
+     - ``CTRL`` with ``STRICT_ORDER`` reads 0x1, expected 0x3
+   * - ``random +seed=1``
+     - request 3611 (unit 1) sent before the write-done of older posted write 3603
+   * - ``random +seed=2``
+     - request 3695 (unit 4) sent before the write-done of older posted write 3684

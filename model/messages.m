@@ -12,6 +12,7 @@ const
   READ_BUDGET     : 2;
   PROCESSOR_BUDGET : 2;   -- processor reads and evictions per run
   RESET_BUDGET    : 1;
+  STRICT_BUDGET   : 2;    -- changes of CTRL.STRICT_ORDER per run
 
 -- TYPES
 
@@ -39,6 +40,7 @@ type
     valid          : boolean;
     kind           : kind_t;
     pass_pw        : boolean;
+    strict         : boolean;               -- STRICT_ORDER when queued
     dependency     : array [posted_t] of boolean;
     older          : array [nonposted_t] of boolean;
     pending_posted : array [posted_t] of boolean;  -- older posted writes not yet done
@@ -87,6 +89,10 @@ var
   resets_left     : 0..RESET_BUDGET;
   processor_left  : 0..PROCESSOR_BUDGET;
   stream_version  : array [unit_t] of version_t;
+
+  -- registers
+  strict_order    : boolean;
+  strict_left     : 0..STRICT_BUDGET;
 
   -- ordering unit, collector, response slots
   posted          : array [posted_t] of posted_entry_t;
@@ -278,6 +284,8 @@ begin
   for u : unit_t do
     stream_version[u] := 0;
   endfor;
+  strict_order := false;
+  strict_left := STRICT_BUDGET;
 
   for p : posted_t do
     undefine posted[p];
@@ -362,7 +370,9 @@ ruleset u : unit_t; kind : kind_t; pass_pw : boolean do
     & (kind = READ ? reads_left > 0 : writes_left > 0)
   ==>
   var found : boolean;
+      passes : boolean;
   begin
+    passes := pass_pw & !strict_order;
     nonposted_credits := nonposted_credits - 1;
     if kind = READ then
       reads_left := reads_left - 1;
@@ -382,12 +392,13 @@ ruleset u : unit_t; kind : kind_t; pass_pw : boolean do
           nonposted[n].older[m] := nonposted[m].valid;
         endfor;
         for p : posted_t do
-          nonposted[n].dependency[p] := !pass_pw & posted[p].state != P_FREE & posted[p].unit = u;
-          nonposted[n].pending_posted[p] := !pass_pw & posted[p].state != P_FREE & posted[p].unit = u;
+          nonposted[n].dependency[p] := !passes & posted[p].state != P_FREE & posted[p].unit = u;
+          nonposted[n].pending_posted[p] := (!pass_pw | strict_order) & posted[p].state != P_FREE & posted[p].unit = u;
         endfor;
         nonposted[n].valid := true;
         nonposted[n].kind := kind;
         nonposted[n].pass_pw := pass_pw;
+        nonposted[n].strict := strict_order;
         nonposted[n].min_version := stream_version[u];
       endif;
     endfor;
@@ -405,6 +416,18 @@ ruleset p : posted_t do
     posted[p].complete := true;
   end;
 endruleset;
+
+-- REGISTERS
+
+-- The bit may change at any point of a run, also while requests taken under
+-- the other value wait in the non-posted queue.
+rule "register write changes STRICT_ORDER"
+  strict_left > 0
+==>
+begin
+  strict_left := strict_left - 1;
+  strict_order := !strict_order;
+end;
 
 -- LINK EGRESS
 
@@ -465,9 +488,13 @@ ruleset n : nonposted_t; t : tag_t; s : slot_t do
       assert forall p : posted_t do !nonposted[n].pending_posted[p] endforall
         "non-posted request passed an older posted write of its stream";
     endif;
+    if nonposted[n].strict then
+      assert forall p : posted_t do !nonposted[n].pending_posted[p] endforall
+        "request taken with STRICT_ORDER passed an older posted write of its stream";
+    endif;
 
     tags[t].state := (nonposted[n].kind = READ ? T_READ : T_WRITE);
-    tags[t].pass_pw := nonposted[n].pass_pw;
+    tags[t].pass_pw := nonposted[n].pass_pw & !nonposted[n].strict;
     tags[t].count := 0;
     tags[t].drop := false;
     tags[t].pending_posted := nonposted[n].pending_posted;
@@ -843,6 +870,19 @@ cover "read waits for an issued posted write"
     nonposted[n].valid
     & exists p : posted_t do nonposted[n].dependency[p] & posted[p].state = P_ISSUED endexists
   endexists;
+
+cover "PassPW request under STRICT_ORDER waits for an issued posted write"
+  exists n : nonposted_t do
+    nonposted[n].valid & nonposted[n].pass_pw & nonposted[n].strict
+    & exists p : posted_t do nonposted[n].dependency[p] & posted[p].state = P_ISSUED endexists
+  endexists;
+
+cover "request queued under STRICT_ORDER after the bit is cleared"
+  !strict_order
+  & exists n : nonposted_t do
+      nonposted[n].valid & nonposted[n].pass_pw & nonposted[n].strict
+      & exists p : posted_t do nonposted[n].dependency[p] endexists
+    endexists;
 
 cover "memory data arrives after dirty probe data"
   exists t : tag_t do

@@ -13,8 +13,12 @@ pipeline.flags := --deadlock-detection stuttering
 # BROKEN VARIANTS
 
 # Read sees only queued posted writes, not issued ones (the DR-1 case).
-messages-queued-only.sed    := /dependency\[p\] := !pass_pw/s/posted\[p\]\.state != P_FREE/posted[p].state = P_QUEUED/
+messages-queued-only.sed    := /dependency\[p\] := !passes/s/posted\[p\]\.state != P_FREE/posted[p].state = P_QUEUED/
 messages-queued-only.expect := non-posted request passed an older posted write of its stream
+
+# Dependency vector ignores STRICT_ORDER.
+messages-ignore-strict.sed    := s/dependency\[p\] := !passes/dependency[p] := !pass_pw/
+messages-ignore-strict.expect := request taken with STRICT_ORDER passed an older posted write of its stream
 
 # Flush acknowledge keeps released response slots.
 messages-slot-leak.sed      := /"fabric side acknowledges flush"/,/^end;/s/free_slot(s);/if slots[s].state != S_RELEASED then free_slot(s); endif;/
@@ -44,7 +48,7 @@ pipeline-current-valid.expect := dependency names a live older posted write
 pipeline-early-free.sed     := s/tags\[c2.tag\].release_pending := true;/tags[c2.tag].release_pending := true; tags[c2.tag].busy := false;/
 pipeline-early-free.expect  := tag reused before its entry was read
 
-MODEL_BROKEN := messages-queued-only messages-slot-leak messages-early-ack messages-open-write \
+MODEL_BROKEN := messages-queued-only messages-ignore-strict messages-slot-leak messages-early-ack messages-open-write \
                 pipeline-no-bypass pipeline-no-mask-bypass pipeline-current-valid \
                 pipeline-early-free
 

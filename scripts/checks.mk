@@ -8,6 +8,8 @@ SKEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 HOLD_DB ?= $(FLOW_RESULTS)/6_final.odb
 START_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
+# RTL files that take the place of rtl/'s files of the same name
+FOUR_STATE_SOURCES ?=
 
 .PHONY: own-checks four-state-sim scan-shift-sim skew-schedule offset-slacks hold-share utilization-em \
   four-state-bad scan-shift-bad scan-shift-spare-bad skew-schedule-bad skew-schedule-over-bound hold-share-bad utilization-em-bad \
@@ -17,7 +19,7 @@ own-checks: four-state-sim scan-shift-sim skew-schedule hold-share utilization-e
 
 # OWN CHECKS
 four-state-sim:
-	scripts/four_state_sim
+	scripts/four_state_sim $(FOUR_STATE_SOURCES)
 
 scan-shift-sim:
 	scripts/scan_shift_sim $(SCAN_NETLIST)
@@ -68,3 +70,26 @@ utilization-em-bad:
 
 utilization-em-unmatched-bad:
 	python3 scripts/utilization_em.py $(START_DB) $(FINAL_DB) tests/cases/em_unmatched
+
+# RELEASE 1.3 BASE
+# Release 1.4 patches release 1.3's layout as the flow rebuilds it, which must
+# equal run rc13's database in every cell, place, connection and shape.
+BASE_DB ?= build/flow/results/ihp-sg13g2/issoire_iocb/base/6_final.odb
+BASE_SUM ?= runs/release_1_3_layout.sum
+BASE_SUM_LINES = grep -E '^(instances|connectivity|layer|total) '
+
+.PHONY: base-identity base-identity-bad
+base-identity:
+	mkdir -p $(CHECKS_WORK)
+	CHECKSUM_DB=$(BASE_DB) openroad -exit -no_splash scripts/layout_checksum.tcl | $(BASE_SUM_LINES) > $(CHECKS_WORK)/base_layout.sum || true
+	if $(BASE_SUM_LINES) $(BASE_SUM) | diff - $(CHECKS_WORK)/base_layout.sum; then echo "BASE IDENTITY PASS"; \
+	  else echo "BASE IDENTITY FAIL: $(BASE_DB) differs from $(BASE_SUM)"; exit 1; fi
+
+# One cell moved by a site
+base-identity-bad:
+	mkdir -p $(CHECKS_WORK)
+	printf '%s\n' "read_db $(BASE_DB)" "set inst [[ord::get_db_block] findInst spare_0_nand2]" \
+	  'lassign [$$inst getLocation] x y' '$$inst setLocation [expr {$$x + 480}] $$y' \
+	  "write_db $(CHECKS_WORK)/base_moved.odb" > $(CHECKS_WORK)/base_moved.tcl
+	openroad -exit -no_splash $(CHECKS_WORK)/base_moved.tcl
+	! $(MAKE) base-identity BASE_DB=$(CHECKS_WORK)/base_moved.odb
