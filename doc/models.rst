@@ -32,14 +32,18 @@ two caches.
 
 - The device sends posted writes and non-posted reads and writes on two
   streams (UnitIDs), with and without PassPW, within its link credits.
+- A register write may toggle ``CTRL.STRICT_ORDER`` at any point of a run,
+  also while requests queued under the other value wait. A non-posted request
+  records the bit as it enters the non-posted queue, and with the bit at 1 it
+  gets the dependency vector of a request without PassPW.
 - The posted queue issues in arrival order. A posted write may issue
   cut-through, before its last beat, and then holds the request channel until
   the last beat is sent.
 - A posted entry and its credit are kept until write-done, so a posted write
   can be issued but not complete.
 - A non-posted request issues from the head of its queue when its dependency
-  vector is clear (or PassPW is set), a tag is free and, for a read, a response
-  slot is free. A read also sends one probe to each cache.
+  vector is clear, a tag is free and, for a read, a response slot is free. A
+  read also sends one probe to each cache.
 - The home serves either VC head. For a DMA write it sends invalidates to the
   caches that hold the line, merges dirty data from the acknowledgements,
   writes memory and then returns write-done. For a read it returns memory data.
@@ -81,25 +85,34 @@ and the check shows that the drained end is reachable from every state.
      - 2
    * - reads, processor reads and evictions, link resets per run
      - 2, 2, 1
+   * - changes of ``CTRL.STRICT_ORDER`` per run
+     - 2
 
 The model checks:
 
 - ownership: at most one cache holds the line modified, and then no other cache
   holds it;
-- data: a read without PassPW returns a version no older than the last posted
-  write of its stream that arrived before it;
+- data: a read without PassPW, or queued with ``CTRL.STRICT_ORDER`` at 1,
+  returns a version no older than the last posted write of its stream that
+  arrived before it;
 - order: posted writes of one stream complete in arrival order, and a
   non-posted request without PassPW never issues while an older posted write of
   its stream has no write-done;
+- strict order: a request queued with ``CTRL.STRICT_ORDER`` at 1 never issues
+  while an older posted write of its stream has no write-done. The older
+  writes are recorded from PassPW and the bit directly, not from the
+  dependency vector that the issue rule reads;
 - credits: while the link is up, link credits plus used entries equal the queue
   depths, and target done reservations match what is outstanding;
 - liveness: every dependency bit names a posted entry in use, and no state is
   stuck short of the drained end.
 
 Cover properties confirm that the checks are not vacuous: a read waits for an
-issued posted write, memory data arrives after dirty probe data, dirty probe
-data is in flight while the home invalidates, and a posted write and a read
-are outstanding during a link flush.
+issued posted write, a PassPW request queued under ``CTRL.STRICT_ORDER`` waits
+for an issued posted write, such a request still has a dependency bit set
+after the bit is cleared, memory data arrives after dirty probe data, dirty
+probe data is in flight while the home invalidates, and a posted write and a
+read are outstanding during a link flush.
 
 Pipeline model
 --------------
@@ -172,9 +185,11 @@ release and tag table checks.
 Results
 -------
 
-The figures below are from one run of the target with Rumur v2025.02.02.
-Good models run with four verifier threads. Broken variants run with one
-thread, so the search is breadth first and each trace is a shortest one.
+The figures below are from the ``make model`` run of the release 1.4 change
+(commit 061806a), with Rumur v2025.02.02, on a machine loaded with other work
+(a load of 15 on 15 cores). Good models run with four verifier threads.
+Broken variants run with one thread, so the search is breadth first and each
+trace is a shortest one.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -185,20 +200,32 @@ thread, so the search is breadth first and each trace is a shortest one.
      - time (s)
      - result
    * - messages
-     - 2,194,155
-     - 11,308,137
-     - 19
+     - 10,837,450
+     - 60,485,738
+     - 211
      - no error, all covers hit
    * - pipeline
      - 4,639,248
      - 44,682,874
-     - 180
+     - 289
      - no error, all covers hit
 
-A state takes 229 bits in the message model and 164 bits in the pipeline
-model. The whole target, with the ten verifiers generated and compiled, took
-5 minutes 39 seconds. The pipeline model took between 168 and 203 seconds
-over our runs, so its margin to the five-minute limit is about a third.
+A state takes 237 bits in the message model and 164 bits in the pipeline
+model. The register bit raised the message model from 2,194,155 states in
+release 1.3 to 10,837,450. The whole target, with the eleven verifiers
+generated and compiled, took about 15 minutes by the times of the files in
+``build/model/``.
+
+Both good models are now close to the five-minute limit. The message model
+used 211 of its 300 seconds, a margin of 89 seconds. At this run's rate of
+about 51,000 states per second the limit is reached at about 15.4 million
+states, so the model can grow by about 40% before it times out. The pipeline
+model used 289 seconds, 11 seconds short of the limit, and at its rate the
+limit is reached at about 4.8 million states, 4% above its count. It took
+between 168 and 203 seconds in earlier runs on an idle machine, so its margin
+there is about a third. We have no figure for the message model with the bit
+on an idle machine. On a loaded machine either model can time out, and the
+target then fails.
 
 .. list-table:: Broken variants
    :header-rows: 1
@@ -211,43 +238,48 @@ over our runs, so its margin to the five-minute limit is about a third.
    * - messages-queued-only
      - vector set from queued posted writes only
      - order at non-posted issue
-     - 661
+     - 1,054
+     - 0
+   * - messages-ignore-strict
+     - vector set from PassPW alone, as in release 1.3
+     - strict order at non-posted issue
+     - 925
      - 0
    * - messages-slot-leak
      - flush acknowledge keeps released slots
      - unexpected read response
-     - 485,909
-     - 13
+     - 1,781,967
+     - 81
    * - messages-early-ack
      - flush acknowledge ignores issued posted writes
      - credits
-     - 5,754
+     - 13,402
      - 0
    * - messages-open-write
      - link reset leaves a cut-through write open
      - deadlock
-     - 20,597
-     - 1
+     - 247,521
+     - 10
    * - pipeline-no-bypass
      - C1 reads the count flops only
      - count
      - 259,580
-     - 18
+     - 26
    * - pipeline-no-mask-bypass
      - C1 reads the dirty mask flops only
      - release data
      - 569,714
-     - 47
+     - 91
    * - pipeline-current-valid
      - vector set from the current-cycle valid bits
      - dependency
      - 30,757
-     - 1
+     - 3
    * - pipeline-early-free
      - tag freed at release instead of after the entry is read
      - tag table
      - 184,954
-     - 14
+     - 36
 
 Decisions for the specification
 -------------------------------
@@ -325,6 +357,14 @@ counterexamples come from the broken variants.
      - Read behind an issued posted write, with the line dirty in a cache and
        write-done held back 100 cycles: the read returns the posted data, and
        its request follows the write-done.
+   * - messages-ignore-strict
+     - A posted write of stream 1 is queued, ``CTRL.STRICT_ORDER`` is set, and
+       a PassPW read of stream 1 enters the queue and issues at once, ahead
+       of the posted write.
+     - PassPW read and non-posted write of one stream queued with the bit at 1
+       behind three posted writes whose write-dones are held: both wait for
+       the oldest write-done, and the read returns the written line, also when
+       the bit is cleared while it waits.
    * - messages-slot-leak (DR-5)
      - A read completes, the link resets while its release waits in the
        crossing, and after link_ready the stale response is sent to a device
@@ -394,12 +434,19 @@ minutes.
 
 The message model also leaves out data beats and their contents (a posted write
 is one message with a separate last-beat event), SEC-DED and poison contents,
-byte enables, malformed commands, the hub reset, the AHB registers, fabric
-request credits (each VC holds as many requests as there are entries), link
-transmit credits (egress may wait at any time), the latency of the crossings,
-arbitration fairness, more than one line and more than one link reset per run.
+byte enables, malformed commands, the hub reset, the AHB registers other than
+``CTRL.STRICT_ORDER``, fabric request credits (each VC holds as many requests
+as there are entries), link transmit credits (egress may wait at any time),
+the latency of the crossings, arbitration fairness, more than one line and
+more than one link reset per run.
+The bit changes in one step between two rules, so the model has no window in
+which a request near a register write may be ordered either way
+(doc/interface.rst). A request takes the value that the bit has when it enters
+the queue.
 
 The pipeline model leaves out the link reset, more than one stream, beats of
 one response out of order, fabric request credits beyond one grant input per
-cycle, the response buffer input register C3 and the timing of its macro, and
-SEC-DED.
+cycle, the response buffer input register C3 and the timing of its macro,
+SEC-DED and ``CTRL.STRICT_ORDER``. The bit changes only the PassPW term of a
+new vector, and the model already checks the vector of a request without
+PassPW.

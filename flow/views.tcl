@@ -247,7 +247,8 @@ if {$step eq "layout"} {
 
   # SPARE CELLS
   # Each group of flow/spares.tcl with the centre of its cells, the farthest
-  # cell centre from it, the clock of its flops and its cells by master.
+  # cell centre from it, the clock of its flops, its cells by master and the
+  # cells that a metal-only change has taken (those whose output drives a net).
   set groups {}
   foreach inst [$block getInsts] {
     if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
@@ -255,15 +256,23 @@ if {$step eq "layout"} {
     }
   }
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set lines {group,clock,x_um,y_um,spread_um,cells,area_um2,masters}
+  set lines {group,clock,x_um,y_um,spread_um,cells,area_um2,masters,used}
   foreach group [lsort -integer [dict keys $groups]] {
     set insts [dict get $groups $group]
     set xs {}
     set ys {}
     set area 0
     set masters {}
+    set used {}
     set clock ""
     foreach inst $insts {
+      if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend used [string map {sg13g2_ {}} [[$inst getMaster] getName]]
+          }
+        }
+      }
       set box [$inst getBBox]
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -289,7 +298,7 @@ if {$step eq "layout"} {
     }
     lappend lines [join [list $group $clock [format %.1f [expr {$cx / $dbu}]] \
       [format %.1f [expr {$cy / $dbu}]] [format %.1f [expr {$spread / $dbu}]] \
-      [llength $insts] [format %.1f [expr {$area / 1e6}]] [join $text "; "]] ,]
+      [llength $insts] [format %.1f [expr {$area / 1e6}]] [join $text "; "] [join [lsort $used] "; "]] ,]
   }
   write_text $out/spares.csv [join $lines \n]\n
 }

@@ -237,9 +237,15 @@ set rows {}
 set cells 0
 set area 0.0
 set clocks {}
+set used_cells 0
 foreach row [read_csv $views/spares.csv] {
+  set used [dict get $row used]
   lappend rows [list [dict get $row group] "``[dict get $row clock]``" \
-    "[dict get $row x_um], [dict get $row y_um]" [dict get $row spread_um] [dict get $row cells] [dict get $row masters]]
+    "[dict get $row x_um], [dict get $row y_um]" [dict get $row spread_um] [dict get $row cells] [dict get $row masters] \
+    [expr {$used eq "" ? "none" : $used}]]
+  if {$used ne ""} {
+    incr used_cells [llength [split $used ";"]]
+  }
   incr cells [dict get $row cells]
   set area [expr {$area + [dict get $row area_um2]}]
   dict incr clocks [dict get $row clock]
@@ -251,8 +257,8 @@ set summary "[llength $rows] groups"
 dict for {clock count} $clocks {
   append summary ", $count with flops on ``$clock``"
 }
-append summary ": $cells cells, [format %.1f $area] um2.\n\n"
-dict set generated spares "$summary[table {group clock "centre (um)" "farthest cell from centre (um)" cells masters} $rows]"
+append summary ": $cells cells, [format %.1f $area] um2, of which $used_cells are in use.\n\n"
+dict set generated spares "$summary[table {group clock "centre (um)" "farthest cell from centre (um)" cells masters "in use"} $rows]"
 
 # POWER
 set signoff [json::json2dict [read_text $report]]
