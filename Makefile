@@ -38,7 +38,7 @@ ECO_CHECKS = FLOW_VARIANT=$(ECO_VARIANT) SIGNOFF_OUT=build/signoff/issoire_iocb_
 
 signoff: eco-final
 	status=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k own-checks $(ECO_CHECKS) || status=1; exit $$status
+	  $(MAKE) -k own-checks base-identity $(ECO_CHECKS) || status=1; exit $$status
 
 # Release 1.3 alone
 signoff-1.3: final
