@@ -378,3 +378,72 @@ reports. Each finding below names the failing case, its fix and the run that sho
      - minor
      - The counts are taken from the schedule's table, in the release 1.1 and 1.2 records too.
      - ``runs/release_1_2.rst``
+   * - LR-26
+     - The specification changed after RTL freeze (``CTRL.STRICT_ORDER`` and the revision in ``ID``), and release
+       1.3's base masks are made, so the change can only be made in metal and vias.
+     - serious
+     - Release 1.4 rebuilds release 1.3 from the frozen sources and scripts, which stay as they are, and patches
+       its routed database. The RTL and testbench changes are patches (``eco/``) on a copy, with a sign-off
+       configuration of their own that holds base layers, pins, outline and clock tree, and Via4 to TopMetal1,
+       in ``[frozen]``. ``make base-identity`` shows the rebuilt base to be rc13's database.
+     - ``runs/eco_1_4.rst``
+   * - LR-27
+     - The patch needs base nets that synthesis named at random, and the CTRL read select has no net of its own.
+     - moderate
+     - ``flow/eco_1_4_map.py`` finds each net by its truth table over the register-file flops: the CTRL write
+       strobe, the ID select, and the CTRL select as the NOR of two complemented decode terms of the base. The
+       change maps onto ten spare cells in three groups. Signoff's equiv passed on the patched netlist before
+       routing.
+     - ``runs/eco_1_4.rst``
+   * - LR-28
+     - The first map stitched the new flop behind ``slots_in_use[0]``, a net with wires on Metal5. Rerouting it
+       would have changed the held upper masks, and the router script stopped on it.
+     - moderate
+     - The map takes no pin of the 3,541 nets that reach Metal5 (``flow/eco_base_facts.tcl``), so the flop joins
+       the chain ahead of ``u_request_gen.alloc_expect[2]`` on its own clock leaf.
+     - ``runs/eco_1_4.rst``
+   * - LR-29
+     - With every other wire held, the router left two or three Metal2 spacing markers to its last iteration: at
+       the tie net of the midway buffer's group 39 and on the scan-enable net of the flop's clock neighbour, which
+       ran to a far leaf.
+     - moderate
+     - The midway buffer is dropped, since the estimate gave the 981 um net +2.2 ns at slow with the group's
+       buf_4 alone, and the flop takes the scan enable of the nearest chain flop whose net has room under the
+       fanout limit. The next route had no marker.
+     - ``runs/eco_1_4.rst``
+   * - LR-30
+     - A tie net whose every load the patch took came back from the splice with an empty wire, which the open
+       check read as a dangling wire.
+     - minor
+     - The splice starts a wire only at its first path, and every listed net loses its old wire first.
+     - ``runs/eco_1_4.rst``
+   * - LR-31
+     - No mutant that sign-off draws lies in the new logic, and the register run checked CTRL's reset value in
+       bit 0 only.
+     - moderate
+     - The ordering and hub-reset runs check bit 1's reset and read-back. Two hand-made changes (reset 1, the
+       PassPW gate tied to 0) were each caught by two runs, and all new cases fail on release 1.3's RTL.
+     - ``doc/verification.rst``
+   * - LR-32
+     - CI rose from 12 min 38 s to 22 min 42 s, and most of it is the placement repair.
+     - minor
+     - The repair does the same work with and without the spare cells, and its time follows the machine: about
+       400 register resizes at 1.3 to 2.7 s each. No setting that keeps ``3_place.odb`` as it is shortens it, so
+       CI now judges the sources while the base is placed. A fix at the cause (register fanout in synthesis) would
+       change the base and waits for a release that may change it.
+     - ``runs/dev_1_4_analysis.rst``
+   * - LR-33
+     - Setup at slow fell from +0.173 to +0.135 ns in release 1.3 (routed database before its ECO: +0.213 to
+       -0.016).
+     - minor
+     - Cause recorded: the five worst endpoints capture 0.11 to 0.13 ns earlier, because the tree that joins the
+       spare flops got fewer balance pads (105 against 165), and the worst data path is 0.080 ns longer beside a
+       new spare group. The base does not change for it in release 1.4.
+     - ``runs/dev_1_4_analysis.rst``
+   * - LR-34
+     - Power rose from 56.0 to 58.2 mW with the spare flops on the trees.
+     - minor
+     - About 2.07 mW of it is the spares: 0.69 mW the flops' clock pins, 1.38 mW the tree cells that reach them
+       (0.40 mW in 22 buffers that drive only spares), leakage below 0.001 mW. A later release can weigh leaving
+       spare flops off the trees against a tree ECO when one is used.
+     - ``runs/dev_1_4_analysis.rst``

@@ -74,7 +74,7 @@ south edge. Pins on the west and east edges are on Metal3, those on the north an
 
 .. begin generated pins
 
-From run release 1.3, rc13, commit 737f0f0 (make views-doc).
+From run eco_dev1, commit cc4d093 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +466,7 @@ their limits, measured from the port without a driver.
 
 .. begin generated clocks
 
-From run release 1.3, rc13, commit 737f0f0 (make views-doc).
+From run eco_dev1, commit cc4d093 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +507,7 @@ From run release 1.3, rc13, commit 737f0f0 (make views-doc).
      - typ
      - 1516
      - 0.703
-     - 1.278
+     - 1.279
      - 1.532
      - 0.723
      - 1.442
@@ -571,7 +571,7 @@ named, and they source no other file.
 
 .. begin generated budgets
 
-From run release 1.3, rc13, commit 737f0f0 (make views-doc).
+From run eco_dev1, commit cc4d093 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -788,7 +788,7 @@ hold margin than the model asks, or time them flat.
 
 .. begin generated arcs
 
-From run release 1.3, rc13, commit 737f0f0 (make views-doc).
+From run eco_dev1, commit cc4d093 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1027,7 +1027,7 @@ between the SRAM macros. The chip's TopMetal2 straps cross the stripes east-west
 
 .. begin generated supply
 
-From run release 1.3, rc13, commit 737f0f0 (make views-doc).
+From run eco_dev1, commit cc4d093 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1060,7 +1060,7 @@ adds to it and must be budgeted by the chip. The current is that of the testbenc
 
 .. begin generated power
 
-From run release 1.3, rc13, commit 737f0f0 (make views-doc).
+From run eco_dev1, commit cc4d093 (make views-doc).
 
 The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 58.23 mW at 1.20 V.
 
@@ -1151,7 +1151,7 @@ shift simulation (``make scan-shift-sim``) flushes a pattern through each chain 
 
 .. begin generated scan
 
-From run release 1.3, rc13, commit 737f0f0 (make views-doc).
+From run eco_dev1, commit cc4d093 (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1200,7 +1200,7 @@ From run release 1.3, rc13, commit 737f0f0 (make views-doc).
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``fclk``
-     - 1198
+     - 1199
      - no
      - ``u_request_gen.posted_word[3]$_DFF_PN0_``
      - ``u_request_gen.posted_word[19]$_DFF_PN0_``
@@ -1248,11 +1248,18 @@ so that a fix that uses a flop moves no clock. The flops are in no scan chain: a
 function stitches it then. Spare cells are named ``spare_<group>_<cell>``, their tie nets ``spare_<group>_lo_<k>``.
 Gates and ties are dont_touch.
 
+Release 1.4 uses ten of them for ``CTRL.STRICT_ORDER`` and the ID revision (runs/eco_1_4.rst): in group 42 a flop
+(the register itself, output net ``strict_order``), its next-state multiplexer and the buffer that drives the bit
+to the ordering unit; in group 53 a NOR, an AND-OR, a multiplexer, a NAND and both inverters for the read data; in
+group 37 the multiplexer that gates PassPW. The flop is stitched into ``fclk`` chain 4 ahead of
+``u_request_gen.alloc_expect[2]``, which shares its clock leaf, so chain 4 holds one flop more than in release
+1.3. The table's last column gives the cells in use in each group.
+
 .. begin generated spares
 
-From run release 1.3, rc13, commit 737f0f0 (make views-doc).
+From run eco_dev1, commit cc4d093 (make views-doc).
 
-61 groups, 12 with flops on ``lclk``, 49 with flops on ``fclk``: 793 cells, 14054.4 um2.
+61 groups, 12 with flops on ``lclk``, 49 with flops on ``fclk``: 793 cells, 14054.4 um2, of which 10 are in use.
 
 .. list-table::
    :header-rows: 1
@@ -1263,372 +1270,434 @@ From run release 1.3, rc13, commit 737f0f0 (make views-doc).
      - farthest cell from centre (um)
      - cells
      - masters
+     - in use
    * - 0
      - ``lclk``
      - 141.3, 228.4
      - 30.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 1
      - ``fclk``
      - 318.5, 239.7
      - 23.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 2
      - ``fclk``
      - 501.3, 228.1
      - 23.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 3
      - ``fclk``
      - 683.7, 239.7
      - 27.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 4
      - ``fclk``
      - 861.5, 206.9
      - 29.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 5
      - ``fclk``
      - 1043.8, 226.1
      - 18.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 6
      - ``fclk``
      - 1228.5, 228.4
      - 27.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 7
      - ``fclk``
      - 1371.5, 228.7
      - 30.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 8
      - ``fclk``
      - 1597.5, 270.9
      - 33.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 9
      - ``fclk``
      - 1783.9, 229.6
      - 27.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 10
      - ``fclk``
      - 1950.6, 240.0
      - 23.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 11
      - ``lclk``
      - 137.0, 464.8
      - 38.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 12
      - ``lclk``
      - 288.0, 465.7
      - 31.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 13
      - ``lclk``
      - 496.7, 467.1
      - 38.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 14
      - ``fclk``
      - 664.5, 511.3
      - 42.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 15
      - ``lclk``
      - 871.9, 469.4
      - 42.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 16
      - ``lclk``
      - 1061.7, 465.1
      - 32.7
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 17
      - ``lclk``
      - 1212.6, 464.8
      - 28.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 18
      - ``lclk``
      - 1440.8, 519.2
      - 30.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 19
      - ``fclk``
      - 1602.8, 489.8
      - 50.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 20
      - ``fclk``
      - 1779.9, 496.5
      - 30.9
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 21
      - ``fclk``
      - 1964.5, 495.0
      - 43.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 22
      - ``fclk``
      - 108.7, 634.9
      - 32.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 23
      - ``fclk``
      - 336.7, 661.4
      - 28.9
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 24
      - ``fclk``
      - 465.5, 627.6
      - 25.9
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 25
      - ``fclk``
      - 665.6, 679.4
      - 55.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 26
      - ``fclk``
      - 848.6, 630.0
      - 31.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 27
      - ``fclk``
      - 1038.3, 594.8
      - 31.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 28
      - ``fclk``
      - 1208.0, 659.9
      - 30.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 29
      - ``fclk``
      - 1421.7, 609.0
      - 25.9
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 30
      - ``fclk``
      - 1630.5, 636.9
      - 18.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 31
      - ``fclk``
      - 1782.0, 629.1
      - 32.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 32
      - ``fclk``
      - 1959.1, 608.1
      - 32.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 33
      - ``fclk``
      - 122.3, 818.7
      - 37.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 34
      - ``fclk``
      - 311.6, 819.5
      - 30.2
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 35
      - ``fclk``
      - 490.4, 818.1
      - 32.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 36
      - ``fclk``
      - 672.8, 818.1
      - 29.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 37
      - ``fclk``
      - 860.0, 860.5
      - 23.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - mux2_1
    * - 38
      - ``fclk``
      - 1029.4, 805.6
      - 40.7
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 39
      - ``fclk``
      - 1237.5, 808.5
      - 33.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 40
      - ``fclk``
      - 1387.8, 788.7
      - 33.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 41
      - ``fclk``
      - 1570.8, 821.3
      - 29.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 42
      - ``fclk``
      - 1778.9, 825.9
      - 48.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - buf_4; mux2_1; sdfrbpq_1
    * - 43
      - ``fclk``
      - 1955.2, 804.1
      - 49.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 44
      - ``lclk``
      - 122.5, 990.2
      - 23.2
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 45
      - ``lclk``
      - 312.1, 986.7
      - 30.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 46
      - ``lclk``
      - 487.7, 1000.4
      - 35.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 47
      - ``lclk``
      - 649.0, 998.9
      - 30.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 48
      - ``fclk``
      - 832.2, 999.2
      - 25.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 49
      - ``fclk``
      - 1056.4, 968.7
      - 19.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 50
      - ``fclk``
      - 1225.1, 936.4
      - 27.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 51
      - ``fclk``
      - 1369.5, 939.0
      - 59.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 52
      - ``fclk``
      - 1553.7, 935.3
      - 31.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 53
      - ``fclk``
      - 1767.6, 935.8
      - 34.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - a21o_1; inv_1; inv_2; mux2_1; nand2_1; nor2_1
    * - 54
      - ``fclk``
      - 2002.2, 1015.8
      - 19.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 55
      - ``fclk``
      - 1979.5, 1177.5
      - 35.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 56
      - ``fclk``
      - 1651.7, 1092.0
      - 28.9
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 57
      - ``fclk``
      - 1463.6, 1091.7
      - 20.2
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 58
      - ``fclk``
      - 1172.4, 1090.2
      - 22.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 59
      - ``fclk``
      - 1829.1, 1087.9
      - 35.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
    * - 60
      - ``fclk``
      - 961.0, 1090.8
      - 25.9
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
+     - none
 
 .. end generated spares
 

@@ -84,3 +84,19 @@ $(ECO_RESULTS)/6_1_fill.odb: flow/eco_route.tcl scripts/layout_checksum.tcl $(EC
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/eco_diff.txt
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(MAKE) flow-do-6_report flow-do-gds FLOW_VARIANT=$(ECO_VARIANT) FLOW_RTL="$(ECO_RTL)"
+
+# PATCH PATHS
+# Worst slack through each spare cell in use, on placement estimates before
+# routing and on sign-off's extraction of the routed patch
+ECO_SIGNOFF_OUT ?= build/signoff/issoire_iocb_eco_1_4
+ECO_PATHS = build/checks/eco_paths
+ECO_PATHS_RUN = ECO_ROOT=$(CURDIR) openroad -exit -no_splash flow/eco_1_4_paths.tcl | grep -E '^(pin,|spare_)'
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_PATHS)
+	for corner in slow typ fast; do \
+	  ECO_CORNER=$$corner ECO_DB=$(ECO_RESULTS)/6_0_patched.odb $(ECO_PATHS_RUN) > $(ECO_PATHS)/estimate_$$corner.csv || exit 1; \
+	  spef=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/$${corner}_*.spef) || exit 1; \
+	  ECO_CORNER=$$corner ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$$spef $(ECO_PATHS_RUN) > $(ECO_PATHS)/routed_$$corner.csv || exit 1; \
+	done

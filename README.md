@@ -6,54 +6,59 @@ fabric on the east edge (`fclk`, 142 MHz). It turns DMA posted writes, non-poste
 writes, reads and probes, collects probe responses with dirty data, and returns read data and target-done responses
 to the link. Registers are on an AHB-Lite port on the north edge. The block is one flat level with ten SRAM macros
 (three 256x80 two-port buffers and a 64x64 tag table), full scan in eight chains and clock gating.
+Release 1.4 adds `CTRL.STRICT_ORDER` and ID revision 0x02 as a metal-only change on release 1.3's layout.
 
-![release 1.3: SRAM macros with halos, cells, and the routed fclk (red) and lclk (blue) trees](runs/route.png)
+![release 1.4: SRAM macros with halos, cells, and the routed fclk (red) and lclk (blue) trees](runs/route.png)
 
-**Signed off, with one gap in the form of the release.** Release 1.3 is commit 737f0f0, built and judged by one
-`make signoff` on a clean clone of that commit that nothing touched until it ended (run rc13,
-runs/release_1_3.rst). `signoff run` gave SIGNOFF PASS with 29 checks passed, and `make own-checks` passed: skew,
-all 12 scheduled macro clock offsets at every corner, hold share, four-state, scan shift and utilization/current
-density. The base layers now hold spare cells for a metal-only fix. Two things are short of what this release
-asked: the commit's signoff/pending still held release 1.2's row (it matched nothing; it is emptied after the run,
-and no run has been made on the emptied list), and setup at slow is +0.135 ns against release 1.2's +0.173.
+**Release 1.4 candidate rc14 (commit cc4d093) is running; the figures below are from the same patch on rc13's
+database in the development build (run eco_dev1), and are confirmed or replaced from rc14 once it ends.**
+Release 1.4 is release 1.3's layout, rebuilt by the flow from the frozen sources and scripts, with the change of
+function wired into its spare cells in Via1 to Metal4 alone (runs/eco_1_4.rst). In eco_dev1 `signoff run
+signoff/issoire_iocb_eco_1_4.toml` passed every check but `record` (30 passed), which can only pass in a run that
+records its figures: `frozen` held base layers, pins, pin order, outline, clock tree, Via4, Metal5, TopVia1 and
+TopMetal1 unchanged, and `equiv` and `rtl` passed against the patched RTL.
 
 ## Targets and results
 
-Figures are from the release 1.3 run (rc13, commit 737f0f0) unless noted; runs are recorded in runs/ (runs/README.rst).
+Figures are from the patch run eco_dev1 (the release 1.4 patch on rc13's database) unless noted; runs are
+recorded in runs/ (runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.3 |
-| posted-write interval | at most 9.0 lclk cycles | 9.0 | release 1.3, sign-off bench |
-| posted-write latency | at most 15 fclk cycles | 8.78 | release 1.3, sign-off bench |
-| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | release 1.3, sign-off bench |
-| collector stalls, back to back on one tag | 0 | 0 | release 1.3, sign-off bench |
-| standard cells at RTL freeze | about 31,000 (estimate) | 20,150 logic cells (21,871 with buffers and ties) at `POSTED_DEPTH` 24 | d2d3045, `make synth` |
-| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | release 1.3 |
-| mutants | sign-off's bars | 28 of 30 (all), 19 of 20 (control); survivors explained in doc/verification.rst | release 1.3 |
-| RTL against netlist | proved | passed; `u_ordering_unit.posted_in_use[1]` to `[4]` rest on 20,000 random cycles (doc/verification.rst) | release 1.3 |
+| sign-off verdict | SIGNOFF PASS | 30 passed, `record` open until a recording run | eco_dev1 |
+| metal-only change | base layers unchanged | `frozen` 9 of 9: 0 cells added, removed, resized or moved; 28 nets rerouted; Via4 to TopMetal1 unchanged | eco_dev1 |
+| patched RTL against netlist | proved | `equiv` passed, nothing undecided; `rtl` passed, with `u_ordering_unit.posted_in_use[1]` to `[4]` on random cycles as in release 1.3 | eco_dev1 |
+| rebuilt base | release 1.3 | cells, places, connections and wires equal rc13's up to detailed routing (rb1, odb checksum of 5_2_route); whole database by `make base-identity` in rc14 | rb1, rc14 |
+| posted-write interval | at most 9.0 lclk cycles | 9.0 | eco_dev1, sign-off bench |
+| posted-write latency | at most 15 fclk cycles | 8.78 | eco_dev1, sign-off bench |
+| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | eco_dev1, sign-off bench |
+| collector stalls, back to back on one tag | 0 | 0 | eco_dev1, sign-off bench |
+| standard cells at RTL freeze | about 31,000 (estimate) | 20,150 logic cells (21,871 with buffers and ties) at `POSTED_DEPTH` 24; the patched RTL synthesizes to 21,906 | d2d3045, `make synth`; eco_dev1 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | eco_dev1 |
+| mutants | sign-off's bars | 28 of 30 (all), 19 of 20 (control); none of them lies in the new logic (doc/verification.rst) | eco_dev1 |
 | starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 62.3% routed | release 1.3 |
-| setup, func, slow / typical / fast | 0 | +0.135 / +1.242 / +1.877 (release 1.2: +0.173 at slow) ns; shift met | release 1.3 |
-| hold | 0 | +0.073 ns func fast, +0.073 ns shift fast | release 1.3 |
-| port registers within the clock window | 0.5 ns of the mean | 0.245 ns (fclk), 0.182 ns (lclk) at slow by the tree report; 0.288 ns by sign-off | release 1.3, runs/release_1_3_clock_trees.rst |
-| clock-pin slew at typical | 150 ps | 68.6 ps, none over | release 1.3 |
-| SRAM input slew | the pins' Liberty limit | none over (electrical check, 19 items) | release 1.3 |
+| setup, func, slow / typical / fast | 0 | +0.134 / +1.242 / +1.877 ns (release 1.3: +0.135 at slow); shift met | eco_dev1 |
+| hold | 0 | +0.073 ns func fast, +0.073 ns shift fast | eco_dev1 |
+| patch paths | met | setup at least +1.539 ns at slow, hold at least +0.236 ns at fast, through every spare cell in use | eco_dev1, runs/eco_1_4.rst |
+| port registers within the clock window | 0.5 ns of the mean | 0.288 ns by sign-off | eco_dev1 |
+| clock-pin slew at typical | 150 ps | 68.6 ps, none over | eco_dev1 |
+| SRAM input slew | the pins' Liberty limit | none over (electrical check, 19 items) | eco_dev1 |
 | insertion delay at slow | fclk 3.0 ns, lclk 2.7 ns | 2.335 / 2.303 ns | release 1.3, doc/skew_schedule.rst |
-| skew within a domain | 0.6 ns | 0.487 / 0.473 ns at slow; 0.312 / 0.296 ns typical; 0.216 / 0.199 ns fast | release 1.3, doc/skew_schedule.rst |
-| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 12 of 12 at every corner (7 more pins at no offset count in the skew); `u_response_buf.u_ram_lo/A_CLK` -0.883 ns at slow against -0.85 | release 1.3, doc/skew_schedule.rst |
+| skew within a domain | 0.6 ns | 0.487 / 0.473 ns at slow (release 1.3) | release 1.3, doc/skew_schedule.rst |
+| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 12 of 12 at every corner in release 1.3 | release 1.3, doc/skew_schedule.rst |
 | hold buffers | under 8% of cell area | 2.29% | release 1.3 |
-| IR drop | 3% per rail | 0.11% | release 1.3 |
-| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | release 1.3 |
-| spare cells | base layers ready for a metal-only fix | 61 groups, 793 cells (14,056 um2), every logic site within 143 um of a group | release 1.3, doc/integration.rst |
-| power on the workload | | 58.2 mW (56.0 in release 1.2; the spare flops' clock pins are on the trees) | release 1.3 |
-| scan shift, four-state reset | pass | 8 chains, 6274 flops, 122 spare flops off the chains; pass | release 1.3 |
+| IR drop | 3% per rail | 0.11% | eco_dev1 |
+| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | eco_dev1 |
+| spare cells | base layers ready for a metal-only fix | 10 of 610 spare gates and flops in use (groups 37, 42, 53); 58 groups untouched | eco_dev1, runs/eco_1_4.rst |
+| power on the workload | | 58.2 mW (release 1.3: 58.2; 2.07 mW of it is the spare flops and their tree, runs/dev_1_4_analysis.rst) | eco_dev1 |
+| scan shift, four-state reset | pass | 8 chains, 6275 flops (chain 4 has 1,199 with `STRICT_ORDER`), 121 spare flops off the chains; pass | eco_dev1 |
 
 ## Releases
 
+- Release 1.4 is to be commit cc4d093, run rc14 (runs/release_1_4.rst): one `make signoff SIGNOFF_ARGS=--record` on a
+  clean clone, which rebuilds release 1.3, patches it, streams GDS and signs off the patched design.
 - Release 1.3 is commit 737f0f0: one `make signoff SIGNOFF_ARGS=--record` on a clean clone, in 169 minutes
-  (runs/release_1_3.rst, recorded in runs/signoff.csv); doc/skew_schedule.rst is from its own checks. rc12
-  (0effcc0) before it failed on three open branch nets (double-width wires), recorded in the same file; the
-  development runs are in runs/dev_1_3.rst.
+  (runs/release_1_3.rst). `make signoff-1.3` still builds and signs it off alone.
 - Release 1.2 is commit cabf66d (runs/release_1_2.rst): SIGNOFF PASS, one macro clock offset 196 ps off in the
   project's skew check.
 - Release 1.1 is commit d49857f (runs/release_1_1.rst). It failed on one SRAM pin's slew and on lclk's skew; its
@@ -62,6 +67,15 @@ Figures are from the release 1.3 run (rc13, commit 737f0f0) unless noted; runs a
 
 ## What is closed
 
+- The release 1.4 change of function: `CTRL.STRICT_ORDER` (bit 1 of 0x004) and ID revision 0x02, in
+  doc/interface.rst and doc/spec.rst (its RTL-freeze section records the change and its reason). The message model
+  has the bit, with a property that a request taken with it passes no older posted write of its stream; its broken
+  variant fails (doc/models.rst). The RTL and testbench changes are eco/rtl.patch and eco/tb.patch on a copy of the
+  frozen sources; every new case fails on release 1.3's RTL (doc/verification.rst).
+- The metal-only patch (runs/eco_1_4.rst, LR-26 to LR-30): nets found by function, the change mapped onto ten
+  spare cells, `STRICT_ORDER` stitched into fclk chain 4 on its own clock leaf, 28 nets routed on Metal2 to Metal4
+  with every other wire held, Via4 and above unchanged, no repair needed.
+- CI time, setup margin and spare power of release 1.3 are read (runs/dev_1_4_analysis.rst, LR-32 to LR-34).
 - Specification, interface, design review (with the layout findings LR-1 to LR-25), integration notes and test plan
   in doc/. RTL freeze is declared in doc/spec.rst: commit d2d3045 at `POSTED_DEPTH` 24, in a die of 2040.48 x
   1285.20 um. The design stays about 10,850 logic cells under the 31,000 estimate at the largest depth; nothing was
@@ -88,17 +102,19 @@ Figures are from the release 1.3 run (rc13, commit 737f0f0) unless noted; runs a
 
 ## What is open
 
-- signoff/pending was not empty in the release commit (release 1.2's row, which matched nothing in the run). It
-  is empty from the commit after; no run has been made on that commit.
-- Setup at slow is +0.135 ns, 38 ps under release 1.2. The routed database had -0.016 ns before the ECO
-  (release 1.2: +0.213); the paths that moved have not been read.
-- Hold at fast in the functional mode is +0.073 ns, 4 ps under release 1.2 (shift mode rose from +0.024 to +0.073).
+- Release 1.4 is not signed off until rc14 ends with SIGNOFF PASS and its own checks pass.
+- The skew, offset and hold-share figures above are release 1.3's until rc14's own checks give the patched
+  design's.
+- CI took 25 min 22 s on a clean clone of cc4d093 while the release run and a sign-off run shared the machine
+  (the placement repair alone took 1,047 s); it is over its 20-minute aim there. Its cause is read
+  (runs/dev_1_4_analysis.rst): the repair does the same work with and without the spare cells, about 400
+  register resizes, and its time follows the machine. The fix at the cause changes the base and is left for a
+  release that may change it.
 - Placement is clumped (LR-20, LR-24): the cause is found (runs/dev_1_3.rst) and a target density of 0.50 was
-  tried at global route and not taken, since it cost setup and moved a macro clock pin 503 ps off.
-- CI took 22 min 42 s on a clean clone of 56687ae, over the 20-minute aim (12 min 38 s on 668c4d7); most of it
-  is the placement repair stage, and the cause of the difference has not been read.
-- The flow cannot hold one net to Metal4 and Metal5, and the branch's double-width rule broke its wires, so the
-  branch runs on double-spaced wires of default width on the layers the router chose.
+  tried at global route and not taken.
+- The flow cannot hold one net to Metal4 and Metal5, so the macro clock branch runs on double-spaced wires of
+  default width on the layers the router chose.
+- No mutant that sign-off draws lies in the new logic; two hand-made changes were caught instead (LR-31).
 
 ## Tools
 
@@ -110,12 +126,15 @@ SG13G2 kit ($PDK_ROOT) and, for `make model` only, rumur and a C compiler.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command (22 min 42 s on a clean clone of 56687ae, with an empty HOME; over the 20-minute aim, and 12 min 38 s on 668c4d7): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
+| `.ci/run` | the test command (25 min 22 s on a clean clone of cc4d093 with an empty HOME, on a loaded machine; over the 20-minute aim): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` on the patched sources of release 1.4 while it builds the base through placement, then the floorplan check and `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models and their broken variants |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, results in build/flow (8 threads, `FLOW_THREADS`) |
 | `make views` | hand-off views in build/views, each read back by its check; `make views-bad` shows each check failing |
-| `make signoff` | everything to GDS, then `signoff run signoff/issoire_iocb.toml` and the project's own checks |
+| `make signoff` | release 1.4: release 1.3 rebuilt to GDS, patched (`eco/eco.mk`), streamed, then `signoff run signoff/issoire_iocb_eco_1_4.toml`, the project's own checks and `make base-identity` on the patched design |
+| `make signoff-1.3` | release 1.3 alone: everything to GDS, then `signoff run signoff/issoire_iocb.toml` and the own checks |
+| `make eco-sources`, `eco-synth`, `eco-map`, `eco-patch`, `eco-route`, `eco-final` | the release 1.4 stages (runs/eco_1_4.rst) |
+| `make base-identity` | the rebuilt base against rc13's checksum in runs/release_1_3_layout.sum; `make base-identity-bad` shows it failing on a moved cell |
 | `make own-checks` | four-state reset simulation, scan shift simulation, skew schedule, hold-buffer share, starting utilization and grid current density |
 | `scripts/analysis/` | the scripts behind the placement and clock figures of runs/dev_1_3.rst (repair-buffer trace, area by stage, density statistics, clock path trace) |
 | `make clock-tree`, `make clock-tree-cts` | clock tree levels, trunk registers, clock-pin slews and arrivals per corner (`CLOCK_TREE_ROUTE=global` times a placed tree on global routes) |
