@@ -207,3 +207,32 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 0 router markers, 0 in the kit's deck
      - 788,692
+   * - ``an_a`` to ``an_e``, ``an_r12`` (``runs/dev_1_4_analysis.rst``)
+     - d2d3045
+     - placement of 668c4d7 and 56687ae side by side for the CI time; release 1.2 (cabf66d) rebuilt through routing
+       for the setup loss
+     - +0.213 (``an_r12``, routed before its ECO, as rc11)
+     - 0
+     - n/a
+     - 0
+     - not read
+     - n/a
+   * - ``rb1`` (``runs/release_1_4.rst``)
+     - d2d3045
+     - detailed route of release 1.3 rebuilt on a clean clone of da3bb7c: odb checksums equal rc13's at every stage
+       but the global route's, whose cells, places and connections are equal too; stopped after ``5_2_route``
+     - not read
+     - 0
+     - not read
+     - 0
+     - not read
+     - 788,692 (as rc13)
+   * - ``eco_dev1`` (``runs/eco_1_4.rst``)
+     - d2d3045 patched
+     - release 1.4 patch on rc13's database, whole sign-off run: 30 passed, ``record`` failed (no recorded figures yet)
+     - +0.134 signed off
+     - 0
+     - +0.073 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 788,692

@@ -314,6 +314,17 @@ The flop's hold at fast is +0.236 ns on its scan output into ``alloc_expect[2]``
 this table, since the search through a flop output does not end there; sign-off's shift-mode hold at fast covers
 it (worst +0.073 ns, in the base's paths). No repair was needed.
 
+Proof
+-----
+
+In run ``eco_dev1``, sign-off's ``equiv`` compared the patched layout's netlist with ``files.synth``, the patched
+RTL's own synthesis: 6 of 6 items, nothing undecided (285 s; scan held at 0 as ``[[inserted]]`` says). ``rtl``
+compared it with the patched RTL: 7 of 7, with the same four compare points of
+``u_ordering_unit.posted_in_use`` resting on 20,000 random cycles as in release 1.3. ``equiv`` had also passed on
+the patched netlist before routing (29 s). ``gatesim`` ran all twelve bench runs on both netlists from three
+random starts and from all ones, 24 of 24; ``final/test=ordering``, which holds the strict-order cases, and
+``final/test=registers`` and ``final/test=hub_reset``, which read the bit back, passed on the final netlist.
+
 Worst paths, base and patched
 -----------------------------
 
