@@ -74,7 +74,7 @@ south edge. Pins on the west and east edges are on Metal3, those on the north an
 
 .. begin generated pins
 
-From run eco_dev1, commit cc4d093 (make views-doc).
+From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +466,7 @@ their limits, measured from the port without a driver.
 
 .. begin generated clocks
 
-From run eco_dev1, commit cc4d093 (make views-doc).
+From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +571,7 @@ named, and they source no other file.
 
 .. begin generated budgets
 
-From run eco_dev1, commit cc4d093 (make views-doc).
+From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -788,7 +788,7 @@ hold margin than the model asks, or time them flat.
 
 .. begin generated arcs
 
-From run eco_dev1, commit cc4d093 (make views-doc).
+From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1027,7 +1027,7 @@ between the SRAM macros. The chip's TopMetal2 straps cross the stripes east-west
 
 .. begin generated supply
 
-From run eco_dev1, commit cc4d093 (make views-doc).
+From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1060,7 +1060,7 @@ adds to it and must be budgeted by the chip. The current is that of the testbenc
 
 .. begin generated power
 
-From run eco_dev1, commit cc4d093 (make views-doc).
+From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
 
 The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 58.23 mW at 1.20 V.
 
@@ -1151,7 +1151,7 @@ shift simulation (``make scan-shift-sim``) flushes a pattern through each chain 
 
 .. begin generated scan
 
-From run eco_dev1, commit cc4d093 (make views-doc).
+From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1257,7 +1257,7 @@ group 37 the multiplexer that gates PassPW. The flop is stitched into ``fclk`` c
 
 .. begin generated spares
 
-From run eco_dev1, commit cc4d093 (make views-doc).
+From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
 
 61 groups, 12 with flops on ``lclk``, 49 with flops on ``fclk``: 793 cells, 14054.4 um2, of which 10 are in use.
 

@@ -236,3 +236,13 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 0 router markers, 0 in the kit's deck
      - 788,692
+   * - release 1.4, ``rc14`` (``runs/release_1_4.rst``)
+     - d2d3045 patched
+     - GDS, whole sign-off run on a clean clone of cc4d093 (release 1.3 rebuilt and patched): SIGNOFF PASS, own
+       checks and base identity pass
+     - +0.134 signed off
+     - 0
+     - +0.073 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 788,692

@@ -10,53 +10,56 @@ Release 1.4 adds `CTRL.STRICT_ORDER` and ID revision 0x02 as a metal-only change
 
 ![release 1.4: SRAM macros with halos, cells, and the routed fclk (red) and lclk (blue) trees](runs/route.png)
 
-**Release 1.4 candidate rc14 (commit cc4d093) is running; the figures below are from the same patch on rc13's
-database in the development build (run eco_dev1), and are confirmed or replaced from rc14 once it ends.**
-Release 1.4 is release 1.3's layout, rebuilt by the flow from the frozen sources and scripts, with the change of
-function wired into its spare cells in Via1 to Metal4 alone (runs/eco_1_4.rst). In eco_dev1 `signoff run
-signoff/issoire_iocb_eco_1_4.toml` passed every check but `record` (30 passed), which can only pass in a run that
-records its figures: `frozen` held base layers, pins, pin order, outline, clock tree, Via4, Metal5, TopVia1 and
-TopMetal1 unchanged, and `equiv` and `rtl` passed against the patched RTL.
+**Signed off.** Release 1.4 is commit cc4d093, built and judged by one `make signoff SIGNOFF_ARGS=--record` on a
+clean clone of that commit that nothing touched until it ended (run rc14, 222 minutes, runs/release_1_4.rst). It
+rebuilt release 1.3 from the frozen sources, which came out equal to rc13's database in every cell, place,
+connection and wire (`make base-identity`), wired the change of function into ten spare cells on Via1 to Metal4
+alone (runs/eco_1_4.rst), streamed GDS, and `signoff run signoff/issoire_iocb_eco_1_4.toml` gave SIGNOFF PASS with
+30 checks passed, `frozen`, `equiv` and `rtl` among them. `make own-checks` passed on the patched design: skew, all
+12 scheduled offsets at every corner, hold share, four-state, scan shift, utilization and current density.
+signoff/pending is empty in cc4d093, and `.ci/run` passed on clean clones of it (over its 20-minute aim beside the
+release run, see below).
 
 ## Targets and results
 
-Figures are from the patch run eco_dev1 (the release 1.4 patch on rc13's database) unless noted; runs are
-recorded in runs/ (runs/README.rst).
+Figures are from the release 1.4 run (rc14, commit cc4d093) unless noted; the development run eco_dev1 patched
+rc13's database to the same wires and gave the same figures. Runs are recorded in runs/ (runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | 30 passed, `record` open until a recording run | eco_dev1 |
-| metal-only change | base layers unchanged | `frozen` 9 of 9: 0 cells added, removed, resized or moved; 28 nets rerouted; Via4 to TopMetal1 unchanged | eco_dev1 |
-| patched RTL against netlist | proved | `equiv` passed, nothing undecided; `rtl` passed, with `u_ordering_unit.posted_in_use[1]` to `[4]` on random cycles as in release 1.3 | eco_dev1 |
-| rebuilt base | release 1.3 | cells, places, connections and wires equal rc13's up to detailed routing (rb1, odb checksum of 5_2_route); whole database by `make base-identity` in rc14 | rb1, rc14 |
-| posted-write interval | at most 9.0 lclk cycles | 9.0 | eco_dev1, sign-off bench |
-| posted-write latency | at most 15 fclk cycles | 8.78 | eco_dev1, sign-off bench |
-| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | eco_dev1, sign-off bench |
-| collector stalls, back to back on one tag | 0 | 0 | eco_dev1, sign-off bench |
-| standard cells at RTL freeze | about 31,000 (estimate) | 20,150 logic cells (21,871 with buffers and ties) at `POSTED_DEPTH` 24; the patched RTL synthesizes to 21,906 | d2d3045, `make synth`; eco_dev1 |
-| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | eco_dev1 |
-| mutants | sign-off's bars | 28 of 30 (all), 19 of 20 (control); none of them lies in the new logic (doc/verification.rst) | eco_dev1 |
-| starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 62.3% routed | release 1.3 |
-| setup, func, slow / typical / fast | 0 | +0.134 / +1.242 / +1.877 ns (release 1.3: +0.135 at slow); shift met | eco_dev1 |
-| hold | 0 | +0.073 ns func fast, +0.073 ns shift fast | eco_dev1 |
-| patch paths | met | setup at least +1.539 ns at slow, hold at least +0.236 ns at fast, through every spare cell in use | eco_dev1, runs/eco_1_4.rst |
-| port registers within the clock window | 0.5 ns of the mean | 0.288 ns by sign-off | eco_dev1 |
-| clock-pin slew at typical | 150 ps | 68.6 ps, none over | eco_dev1 |
-| SRAM input slew | the pins' Liberty limit | none over (electrical check, 19 items) | eco_dev1 |
-| insertion delay at slow | fclk 3.0 ns, lclk 2.7 ns | 2.335 / 2.303 ns | release 1.3, doc/skew_schedule.rst |
-| skew within a domain | 0.6 ns | 0.487 / 0.473 ns at slow (release 1.3) | release 1.3, doc/skew_schedule.rst |
-| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 12 of 12 at every corner in release 1.3 | release 1.3, doc/skew_schedule.rst |
-| hold buffers | under 8% of cell area | 2.29% | release 1.3 |
-| IR drop | 3% per rail | 0.11% | eco_dev1 |
-| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | eco_dev1 |
-| spare cells | base layers ready for a metal-only fix | 10 of 610 spare gates and flops in use (groups 37, 42, 53); 58 groups untouched | eco_dev1, runs/eco_1_4.rst |
-| power on the workload | | 58.2 mW (release 1.3: 58.2; 2.07 mW of it is the spare flops and their tree, runs/dev_1_4_analysis.rst) | eco_dev1 |
-| scan shift, four-state reset | pass | 8 chains, 6275 flops (chain 4 has 1,199 with `STRICT_ORDER`), 121 spare flops off the chains; pass | eco_dev1 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | rc14 |
+| metal-only change | base layers unchanged | `frozen` 9 of 9: 0 cells added, removed, resized or moved; 28 nets rerouted; Via4 to TopMetal1 unchanged | rc14 |
+| patched RTL against netlist | proved | `equiv` passed, nothing undecided; `rtl` passed, with `u_ordering_unit.posted_in_use[1]` to `[4]` on random cycles as in release 1.3 | rc14 |
+| rebuilt base | release 1.3 | equal to rc13's database in every cell, place, connection and wire (`make base-identity`); base timing 0.159 / 0.073 ns as rc13 | rc14 |
+| posted-write interval | at most 9.0 lclk cycles | 9.0 | rc14, sign-off bench |
+| posted-write latency | at most 15 fclk cycles | 8.78 | rc14, sign-off bench |
+| inbound and outbound beats per lclk cycle | at least 1.0 | 1.0 and 1.0 | rc14, sign-off bench |
+| collector stalls, back to back on one tag | 0 | 0 | rc14, sign-off bench |
+| standard cells at RTL freeze | about 31,000 (estimate) | 20,150 logic cells (21,871 with buffers and ties) at `POSTED_DEPTH` 24; the patched RTL synthesizes to 21,906 | d2d3045, `make synth`; rc14 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | rc14 |
+| mutants | sign-off's bars | 28 of 30 (all), 19 of 20 (control); none of them lies in the new logic (doc/verification.rst) | rc14 |
+| starting utilization | 53% | 53.5% on the floorplan (core 2020.32 x 1262.52 um); 62.3% routed | rc14 |
+| setup, func, slow / typical / fast | 0 | +0.134 / +1.242 / +1.877 ns (release 1.3: +0.135 at slow); shift met | rc14 |
+| hold | 0 | +0.073 ns func fast, +0.073 ns shift fast | rc14 |
+| patch paths | met | setup at least +1.539 ns at slow, hold at least +0.236 ns at fast, through every spare cell in use | eco_dev1 (same wires as rc14), runs/eco_1_4.rst |
+| port registers within the clock window | 0.5 ns of the mean | 0.288 ns by sign-off | rc14 |
+| clock-pin slew at typical | 150 ps | 68.6 ps, none over | rc14 |
+| SRAM input slew | the pins' Liberty limit | none over (electrical check, 19 items) | rc14 |
+| insertion delay at slow | fclk 3.0 ns, lclk 2.7 ns | 2.335 / 2.303 ns | rc14, doc/skew_schedule.rst |
+| skew within a domain | 0.6 ns | 0.487 / 0.473 ns at slow; 0.312 / 0.296 ns typical; 0.216 / 0.199 ns fast | rc14, doc/skew_schedule.rst |
+| scheduled macro offsets | within 150 ps of intent, at most 1.2 ns | 12 of 12 at every corner (7 more pins at no offset count in the skew); `u_response_buf.u_ram_lo/A_CLK` -0.883 ns at slow against -0.85 | rc14, doc/skew_schedule.rst |
+| hold buffers | under 8% of cell area | 2.29% | rc14 |
+| IR drop | 3% per rail | 0.11% | rc14 |
+| routing, DRC, LVS, antenna | clean | 0 router markers, 0 in the kit's deck, LVS clean, no antenna fault | rc14 |
+| spare cells | base layers ready for a metal-only fix | 10 of 610 spare gates and flops in use (groups 37, 42, 53); 58 groups untouched | rc14, runs/eco_1_4.rst |
+| power on the workload | | 58.2 mW (release 1.3: 58.2; 2.07 mW of it is the spare flops and their tree, runs/dev_1_4_analysis.rst) | rc14 |
+| scan shift, four-state reset | pass | 8 chains, 6275 flops (chain 4 has 1,199 with `STRICT_ORDER`), 121 spare flops off the chains; pass | rc14 |
 
 ## Releases
 
-- Release 1.4 is to be commit cc4d093, run rc14 (runs/release_1_4.rst): one `make signoff SIGNOFF_ARGS=--record` on a
-  clean clone, which rebuilds release 1.3, patches it, streams GDS and signs off the patched design.
+- Release 1.4 is commit cc4d093, run rc14 (runs/release_1_4.rst): one `make signoff SIGNOFF_ARGS=--record` on a
+  clean clone, which rebuilt release 1.3, patched it, streamed GDS and signed off the patched design, in 222
+  minutes; runs/signoff.csv and doc/skew_schedule.rst are from it.
 - Release 1.3 is commit 737f0f0: one `make signoff SIGNOFF_ARGS=--record` on a clean clone, in 169 minutes
   (runs/release_1_3.rst). `make signoff-1.3` still builds and signs it off alone.
 - Release 1.2 is commit cabf66d (runs/release_1_2.rst): SIGNOFF PASS, one macro clock offset 196 ps off in the
@@ -76,7 +79,7 @@ recorded in runs/ (runs/README.rst).
   spare cells, `STRICT_ORDER` stitched into fclk chain 4 on its own clock leaf, 28 nets routed on Metal2 to Metal4
   with every other wire held, Via4 and above unchanged, no repair needed.
 - CI time, setup margin and spare power of release 1.3 are read (runs/dev_1_4_analysis.rst, LR-32 to LR-34).
-- Specification, interface, design review (with the layout findings LR-1 to LR-25), integration notes and test plan
+- Specification, interface, design review (with the layout findings LR-1 to LR-34), integration notes and test plan
   in doc/. RTL freeze is declared in doc/spec.rst: commit d2d3045 at `POSTED_DEPTH` 24, in a die of 2040.48 x
   1285.20 um. The design stays about 10,850 logic cells under the 31,000 estimate at the largest depth; nothing was
   added or removed to move the count.
@@ -98,13 +101,12 @@ recorded in runs/ (runs/README.rst).
 - SRAM-pin slew: the ECO repairs the nets that its own hold repair makes, then buffers and reroutes every net over
   90% of a slew or capacitance limit on the routed extraction until none is over (runs/rc8.rst).
 - The offset counts of the release 1.1 and 1.2 records: 12 scheduled pins and 7 at none (LR-25).
-- Hand-off views by `make views`, each read back by its own check, rebuilt from the release 1.3 database (`make views-doc` in the rc13 clone); doc/integration.rst's generated tables, the spare groups among them, are from it.
+- Hand-off views by `make views`, each read back by its own check, built from the patched database of run
+  eco_dev1, which equals rc14's; doc/integration.rst's generated tables (spare groups with the cells in use, chain
+  lengths) are from them and rc14's sign-off report.
 
 ## What is open
 
-- Release 1.4 is not signed off until rc14 ends with SIGNOFF PASS and its own checks pass.
-- The skew, offset and hold-share figures above are release 1.3's until rc14's own checks give the patched
-  design's.
 - CI passed on clean clones of cc4d093 in 25 min 22 s and 24 min 14 s, each while the release run shared the
   machine (the placement repair took 1,047 and 874 s against 649 s in rc13 on a quieter machine); it is over its
   20-minute aim there, and no run on an idle machine has been made. Its cause is read
