@@ -104,7 +104,7 @@ The views and doc/integration.rst come from run ``eco_dev1``, whose database equ
 CI on the candidate's commit
 ----------------------------
 
-``.ci/run`` with an empty HOME on clean clones of cc4d093 passed twice, both times beside the release run:
+``.ci/run`` with an empty HOME on clean clones of cc4d093 passed three times:
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,12 @@ CI on the candidate's commit
      - 1,454 s
      - 874 s
      - rc14's global and detailed route
+   * - ``ci18``
+     - 1,232 s
+     - 828 s
+     - nothing but the layout pictures, after rc14
 
 The function checks on the patched sources (lock, design, bench, coverage, mutants) took 190 s beside the
-placement, so the placement repair sets the time. It took 649 s in rc13 (runs/dev_1_4_analysis.rst), which would
-bring CI to about 17 minutes on a quiet machine; that has not been measured.
+placement, so the placement repair sets the time. It took 649 s in rc13 (runs/dev_1_4_analysis.rst), , so even ci18
+after the release run is 32 s over the 20-minute aim. The repair's cost and the fix at its cause, which would
+change the base, are in runs/dev_1_4_analysis.rst and LR-32.

@@ -107,9 +107,8 @@ rc13's database to the same wires and gave the same figures. Runs are recorded i
 
 ## What is open
 
-- CI passed on clean clones of cc4d093 in 25 min 22 s and 24 min 14 s, each while the release run shared the
-  machine (the placement repair took 1,047 and 874 s against 649 s in rc13 on a quieter machine); it is over its
-  20-minute aim there, and no run on an idle machine has been made. Its cause is read
+- CI passed on clean clones of cc4d093 in 25 min 22 s and 24 min 14 s beside the release run, and in 20 min 32 s
+  after it (ci18, the placement repair alone 828 s against 649 s in rc13): just over its 20-minute aim. Its cause is read
   (runs/dev_1_4_analysis.rst): the repair does the same work with and without the spare cells, about 400
   register resizes, and its time follows the machine. The fix at the cause changes the base and is left for a
   release that may change it.
@@ -129,7 +128,7 @@ SG13G2 kit ($PDK_ROOT) and, for `make model` only, rumur and a C compiler.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command (24 min 14 s on a clean clone of cc4d093 with an empty HOME, beside the release run; over the 20-minute aim): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` on the patched sources of release 1.4 while it builds the base through placement, then the floorplan check and `signoff run --early` |
+| `.ci/run` | the test command (20 min 32 s on a clean clone of cc4d093 with an empty HOME; just over the 20-minute aim): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` on the patched sources of release 1.4 while it builds the base through placement, then the floorplan check and `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models and their broken variants |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, results in build/flow (8 threads, `FLOW_THREADS`) |
