@@ -1,11 +1,10 @@
 SIGNOFF_CONFIG = signoff/issoire_iocb.toml
 
-.PHONY: all lint bench ci early model signoff signoff-1.3 views clean
+.PHONY: all lint bench ci early model signoff views clean
 
 all: final
 
 include flow/flow.mk
-include eco/eco.mk
 -include model/model.mk
 include scripts/checks.mk
 include scripts/clock_tree.mk
@@ -29,18 +28,7 @@ include scripts/views.mk
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
-# Release 1.4 is release 1.3's layout, rebuilt and patched (eco/eco.mk). The
-# own checks run on the patched design even when the command fails, and either
-# failure fails.
-ECO_SIGNOFF_CONFIG = signoff/issoire_iocb_eco_1_4.toml
-ECO_CHECKS = FLOW_VARIANT=$(ECO_VARIANT) SIGNOFF_OUT=build/signoff/issoire_iocb_eco_1_4 \
-  START_DB=$(BASE_RESULTS)/2_floorplan.odb FOUR_STATE_SOURCES="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv))"
-
-signoff: eco-final
-	status=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k own-checks base-identity $(ECO_CHECKS) || status=1; exit $$status
-
-# Release 1.3 alone
-signoff-1.3: final
+# The own checks run even when the command fails, and either failure fails.
+signoff: final
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k own-checks || status=1; exit $$status

@@ -127,16 +127,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $fclk_words -to [get_c
 # No hold check on a word that is held until it has been read
 set_false_path -hold -from $fclk_words -to [get_clocks lclk]
 
-# Credit limits: loaded from CREDIT_INIT while the fabric side flushes, and
-# read by lclk only after the flush acknowledge has crossed, so they are
-# static whenever lclk uses them.
+# Credit limits: loaded from CREDIT_INIT while the fabric side flushes and
+# acknowledges, and taken by lclk only after the synchronized acknowledge has
+# fallen, so they are static whenever lclk takes them.
 set credit_shadow [get_cells u_credit_mgr.u_fab_credit.credit_shadow*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $credit_shadow -to [get_clocks lclk]
 # No hold check on a static value
 set_false_path -hold -from $credit_shadow -to [get_clocks lclk]
 
-# Error injection fields: written over AHB before the arm request crosses,
-# and held until it is acknowledged.
+# Error injection fields: loaded as the arm request rises, only once the
+# link side has dropped its copy of the previous request, and held while the
+# request is up.
 set inject_fields [get_cells u_ahb_regs.inject_fields*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $inject_fields -to [get_clocks lclk]
 # No hold check on a held value
@@ -149,9 +150,11 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports fclk_rst_n] -to [get_c
 # No removal check at the synchronizer, whose second stage holds the reset
 set_false_path -hold -from [get_ports fclk_rst_n] -to [get_clocks lclk]
 
-# The link warm reset is asynchronous and enters only reset synchronizers.
+# The link warm reset is asynchronous. It enters the reset synchronizer of
+# the link port registers and the synchronizer of link_run, which clears the
+# rest of the lclk side at an lclk edge.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports lclk_rst_n] -to [get_clocks {fclk lclk}]
-# No removal check at the synchronizers, whose second stages hold the reset
+# No removal or hold check at the synchronizers, whose second stages resolve it
 set_false_path -hold -from [get_ports lclk_rst_n] -to [get_clocks {fclk lclk}]
 
 # Through the reset synchronizers' test-mode bypass the port resets reach

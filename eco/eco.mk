@@ -1,3 +1,8 @@
+# RELEASE 1.4 ECO
+# Release 1.4 patched release 1.3's layout. These rules run at commit cc4d093,
+# whose Makefile includes this file and whose rtl/ and tb/ are release 1.3's.
+# Later releases are laid out from rtl/ by the flow.
+
 # RELEASE 1.4 SOURCES
 # The RTL and testbench of release 1.3 stay as they are. The change of function
 # is a patch on a copy of them, and everything of release 1.4 is built from
@@ -100,3 +105,26 @@ eco-paths:
 	  spef=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/$${corner}_*.spef) || exit 1; \
 	  ECO_CORNER=$$corner ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$$spef $(ECO_PATHS_RUN) > $(ECO_PATHS)/routed_$$corner.csv || exit 1; \
 	done
+
+# RELEASE 1.3 BASE
+# Release 1.4 patches release 1.3's layout as the flow rebuilds it, which must
+# equal run rc13's database in every cell, place, connection and shape.
+BASE_DB ?= build/flow/results/ihp-sg13g2/issoire_iocb/base/6_final.odb
+BASE_SUM ?= runs/release_1_3_layout.sum
+BASE_SUM_LINES = grep -E '^(instances|connectivity|layer|total) '
+
+.PHONY: base-identity base-identity-bad
+base-identity:
+	mkdir -p $(CHECKS_WORK)
+	CHECKSUM_DB=$(BASE_DB) openroad -exit -no_splash scripts/layout_checksum.tcl | $(BASE_SUM_LINES) > $(CHECKS_WORK)/base_layout.sum || true
+	if $(BASE_SUM_LINES) $(BASE_SUM) | diff - $(CHECKS_WORK)/base_layout.sum; then echo "BASE IDENTITY PASS"; \
+	  else echo "BASE IDENTITY FAIL: $(BASE_DB) differs from $(BASE_SUM)"; exit 1; fi
+
+# One cell moved by a site
+base-identity-bad:
+	mkdir -p $(CHECKS_WORK)
+	printf '%s\n' "read_db $(BASE_DB)" "set inst [[ord::get_db_block] findInst spare_0_nand2]" \
+	  'lassign [$$inst getLocation] x y' '$$inst setLocation [expr {$$x + 480}] $$y' \
+	  "write_db $(CHECKS_WORK)/base_moved.odb" > $(CHECKS_WORK)/base_moved.tcl
+	openroad -exit -no_splash $(CHECKS_WORK)/base_moved.tcl
+	! $(MAKE) base-identity BASE_DB=$(CHECKS_WORK)/base_moved.odb

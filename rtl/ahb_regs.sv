@@ -21,6 +21,7 @@ module ahb_regs #(
 
   // CONFIGURATION
   output logic        issue_enable,
+  output logic        strict_order,
   output logic [2:0]  probe_count,
   output logic [31:0] credit_init,
 
@@ -32,6 +33,7 @@ module ahb_regs #(
   output logic        inject_link_arm,
   output logic [12:0] inject_fields,
   input  logic        inject_link_done,
+  input  logic        inject_link_taken,
 
   // FABRIC CLOCK EVENTS
   input  logic        posted_sent,
@@ -56,7 +58,7 @@ module ahb_regs #(
   input  logic [4:0]  posted_in_use
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h10CB_0001 | (32'(POSTED_DEPTH) << 8);
+  localparam logic [31:0] ID_VALUE = 32'h10CB_0002 | (32'(POSTED_DEPTH) << 8);
   localparam logic [31:0] CREDIT_INIT_RESET = {2'd0, 6'd32, 2'd0, 6'd32, 4'd0, 4'd8, 3'd0, 5'(POSTED_DEPTH)};
 
   // ADDRESS PHASE
@@ -167,6 +169,7 @@ module ahb_regs #(
 
   // REGISTER NEXT STATE
   logic        issue_enable_next;
+  logic        strict_order_next;
   logic [2:0]  probe_count_next;
   logic [31:0] credit_init_next;
   logic [6:0]  error_status;
@@ -184,10 +187,14 @@ module ahb_regs #(
   logic [31:0] response_total_next;
   logic        inject_arm;
   logic        inject_arm_next;
-  logic [12:0] inject_fields_next;
-  logic        link_done_seen;
+  logic [12:0] inject_value;                      // ERR_INJECT fields as written
+  logic [12:0] inject_value_next;
+  logic        inject_stale;                      // the link side may hold older fields
+  logic        inject_rewrite;
+  logic        inject_link_arm_next;
 
   assign issue_enable_next = write_ctrl ? ahb_hwdata[0] : issue_enable;
+  assign strict_order_next = write_ctrl ? ahb_hwdata[1] : strict_order;
   assign probe_count_next = write_probe ? ahb_hwdata[2:0] : probe_count;
   assign credit_init_next = write_credit ? (ahb_hwdata & 32'h3F3F_0F1F) : credit_init;
 
@@ -211,18 +218,34 @@ module ahb_regs #(
   // The arm clears when the buffer write that took the error is reported.
   always_comb begin
     inject_arm_next = inject_arm;
-    inject_fields_next = inject_fields;
+    inject_value_next = inject_value;
     if (write_inject) begin
       inject_arm_next = ahb_hwdata[16];
-      inject_fields_next = {ahb_hwdata[13:12], ahb_hwdata[10:8], ahb_hwdata[7:0]};
-    end else if (inject_response_used || (inject_link_done && !link_done_seen)) begin
+      inject_value_next = {ahb_hwdata[13:12], ahb_hwdata[10:8], ahb_hwdata[7:0]};
+    end else if (inject_response_used || (inject_link_arm && inject_link_done && !inject_stale)) begin
       inject_arm_next = 1'b0;
+    end
+  end
+
+  // LINK ARM HANDSHAKE
+  // The link side copies the fields when it sees the arm rise. A write while the arm is up
+  // leaves it up until the link side has taken it, then drops it until the link side has
+  // seen it fall, and only then loads the new fields and raises it again.
+  assign inject_rewrite = inject_stale | (write_inject & inject_link_arm);
+
+  always_comb begin
+    if (inject_link_arm) begin
+      inject_link_arm_next = inject_rewrite ? ~inject_link_taken : (inject_arm_next & ~inject_link_done);
+    end else begin
+      inject_link_arm_next = inject_arm_next & ((inject_value_next[12:11] == 2'd1) | (inject_value_next[12:11] == 2'd2))
+                           & ~inject_link_taken & ~inject_link_done;
     end
   end
 
   always_ff @(posedge clk or negedge domain_rst_n) begin
     if (!domain_rst_n) begin
       issue_enable <= 1'b1;
+      strict_order <= 1'b0;
       probe_count <= 3'd2;
       credit_init <= CREDIT_INIT_RESET;
       error_status <= 7'd0;
@@ -232,11 +255,13 @@ module ahb_regs #(
       nonposted_total <= 32'd0;
       response_total <= 32'd0;
       inject_arm <= 1'b0;
+      inject_value <= 13'd0;
+      inject_stale <= 1'b0;
       inject_fields <= 13'd0;
-      link_done_seen <= 1'b0;
       inject_link_arm <= 1'b0;
     end else begin
       issue_enable <= issue_enable_next;
+      strict_order <= strict_order_next;
       probe_count <= probe_count_next;
       credit_init <= credit_init_next;
       error_status <= error_status_next;
@@ -246,16 +271,18 @@ module ahb_regs #(
       nonposted_total <= nonposted_total_next;
       response_total <= response_total_next;
       inject_arm <= inject_arm_next;
-      inject_fields <= inject_fields_next;
-      link_done_seen <= inject_link_done;
-      inject_link_arm <= inject_arm_next & ((inject_fields_next[12:11] == 2'd1) | (inject_fields_next[12:11] == 2'd2))
-                       & ~inject_link_done;
+      inject_value <= inject_value_next;
+      inject_stale <= inject_link_arm_next & inject_rewrite;
+      inject_link_arm <= inject_link_arm_next;
+      if (inject_link_arm_next && !inject_link_arm) begin
+        inject_fields <= inject_value_next;
+      end
     end
   end
 
-  assign inject_response_armed = inject_arm & (inject_fields[12:11] == 2'd0);
-  assign inject_mask = inject_fields[7:0];
-  assign inject_beat = inject_fields[10:8];
+  assign inject_response_armed = inject_arm & (inject_value[12:11] == 2'd0);
+  assign inject_mask = inject_value[7:0];
+  assign inject_beat = inject_value[10:8];
 
   // READ DATA
   // The word is selected in the wait state from the captured address. A write before the read
@@ -266,7 +293,7 @@ module ahb_regs #(
   logic [31:0] held_value;
 
   assign word_value[0] = ID_VALUE;
-  assign word_value[1] = {31'd0, issue_enable};
+  assign word_value[1] = {30'd0, strict_order, issue_enable};
   assign word_value[2] = {29'd0, probe_count};
   assign word_value[3] = credit_init;
   assign word_value[4] = {25'd0, error_status};
@@ -275,7 +302,7 @@ module ahb_regs #(
   assign word_value[7] = posted_total;
   assign word_value[8] = nonposted_total;
   assign word_value[9] = response_total;
-  assign word_value[10] = {15'd0, inject_arm, 2'd0, inject_fields[12:11], 1'b0, inject_fields[10:8], inject_fields[7:0]};
+  assign word_value[10] = {15'd0, inject_arm, 2'd0, inject_value[12:11], 1'b0, inject_value[10:8], inject_value[7:0]};
   assign word_value[11] = {3'd0, posted_in_use, 2'd0, slots_in_use, 2'd0, tags_in_use, 5'd0,
                            link_reset_active, link_up, domain_released};
 

@@ -4,6 +4,7 @@ module fab_credit #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,                 // fclk_rst_n, released with the fabric
 
   // FABRIC CREDIT PULSES
   input  logic        fab_req_crd_p,
@@ -38,8 +39,10 @@ module fab_credit #(
   logic [7:0] nonposted_count;
   logic [7:0] probe_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The fabric leaves reset with the hub and may grant in the first cycle after the release,
+  // so the pulses and counts use the port reset rather than the synchronizer's.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       posted_pulse <= 1'b0;
       nonposted_pulse <= 1'b0;
       probe_pulse <= 1'b0;
@@ -131,7 +134,9 @@ module fab_credit #(
       state <= state_next;
       flush_ack <= (state == FABRIC_ACK);
       link_reset_event <= (state == FABRIC_NORMAL) & ~link_active;
-      if (clear) begin
+      // The shadow follows CREDIT_INIT until the acknowledge ends, and the link side takes it
+      // only once the synchronized flush_ack has fallen.
+      if (state == FABRIC_FLUSH || state == FABRIC_ACK) begin
         credit_shadow <= {clamp6(credit_init[29:24], 6'd32), clamp6(credit_init[21:16], 6'd32),
                           clamp4(credit_init[11:8], 4'd8), clamp5(credit_init[4:0], 5'(POSTED_DEPTH))};
       end

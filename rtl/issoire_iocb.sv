@@ -85,11 +85,13 @@ module issoire_iocb #(
   );
 
   // RESETS
-  // The lclk bulk resets with either port, and the lclk halves of the crossings only with the hub.
+  // The lclk halves of the crossings reset only with the hub. The link reset clears the rest of the
+  // lclk side at an lclk edge through link_run, and only the link port registers at once.
   logic fclk_domain_rst_n;
   logic fclk_domain_released;
   logic lclk_domain_rst_n;
   logic lclk_hub_rst_n;
+  logic link_run;
 
   rst_sync u_fclk_rst_sync (
     .clk       (fclk_tree),
@@ -115,8 +117,16 @@ module issoire_iocb #(
     .released  ()
   );
 
+  sync_2ff u_link_rst_sync (
+    .clk   (lclk_tree),
+    .rst_n (lclk_hub_rst_n),
+    .d     (lclk_rst_n),
+    .q     (link_run)
+  );
+
   // CONTROL SIGNALS
   logic        link_clear;
+  logic        link_ready_local;
   logic        fabric_normal;
   logic        fabric_flush;
   logic        fabric_clear;
@@ -125,6 +135,7 @@ module issoire_iocb #(
   logic        link_side_zero;
   logic        drained;
   logic        issue_enable;
+  logic        strict_order;
   logic [2:0]  probe_count;
   logic [31:0] credit_init;
 
@@ -265,6 +276,8 @@ module issoire_iocb #(
   logic [12:0] inject_fields;
   logic        inject_link_done;
   logic        inject_link_done_synced;
+  logic        inject_link_taken;
+  logic        inject_link_taken_synced;
   logic        link_corrected;
   logic        link_poison;
   logic [3:0]  link_corrected_count;
@@ -275,12 +288,12 @@ module issoire_iocb #(
   // LINK INGRESS
   link_ingress u_link_ingress (
     .clk                    (lclk_tree),
-    .rst_n                  (lclk_domain_rst_n),
     .hub_rst_n              (lclk_hub_rst_n),
+    .link_run               (link_run),
     .link_rx_valid          (link_rx_valid),
     .link_rx_ctl            (link_rx_ctl),
     .link_rx_data           (link_rx_data),
-    .link_ready             (link_ready),
+    .link_ready_local       (link_ready_local),
     .posted_full            (posted_full),
     .nonposted_full         (nonposted_full),
     .posted_space           (posted_space),
@@ -304,6 +317,7 @@ module issoire_iocb #(
     .inject_arm             (inject_link_arm_synced),
     .inject_fields          (inject_fields),
     .inject_done            (inject_link_done),
+    .inject_taken           (inject_link_taken),
     .malformed_event        (malformed_event),
     .overflow_event         (overflow_event)
   );
@@ -431,6 +445,7 @@ module issoire_iocb #(
     .normal                 (fabric_normal),
     .flush                  (fabric_flush),
     .clear                  (fabric_clear),
+    .strict_order           (strict_order),
     .posted_fifo_empty      (posted_fifo_empty),
     .posted_fifo_data       (posted_fifo_data),
     .posted_fifo_pop        (posted_fifo_pop),
@@ -621,7 +636,9 @@ module issoire_iocb #(
   link_egress u_link_egress (
     .clk             (lclk_tree),
     .rst_n           (lclk_domain_rst_n),
-    .link_ready      (link_ready),
+    .hub_rst_n       (lclk_hub_rst_n),
+    .link_run        (link_run),
+    .link_ready_local (link_ready_local),
     .link_tx_valid   (link_tx_valid),
     .link_tx_ctl     (link_tx_ctl),
     .link_tx_data    (link_tx_data),
@@ -681,9 +698,11 @@ module issoire_iocb #(
     .lclk                   (lclk_tree),
     .lclk_rst_n             (lclk_domain_rst_n),
     .lclk_hub_rst_n         (lclk_hub_rst_n),
+    .link_run               (link_run),
     .fabric_side_zero       (fabric_side_zero),
     .link_clear             (link_clear),
     .link_ready             (link_ready),
+    .link_ready_local       (link_ready_local),
     .posted_command_seen    (posted_command_seen),
     .nonposted_command_seen (nonposted_command_seen),
     .posted_accept          (posted_accept),
@@ -707,6 +726,7 @@ module issoire_iocb #(
     .link_rx_crd_npdat      (link_rx_crd_npdat),
     .fclk                   (fclk_tree),
     .fclk_rst_n             (fclk_domain_rst_n),
+    .fclk_port_rst_n        (fclk_rst_n),
     .link_side_zero         (link_side_zero),
     .drained                (drained),
     .credit_init            (credit_init),
@@ -792,6 +812,13 @@ module issoire_iocb #(
     .q     (inject_link_done_synced)
   );
 
+  sync_2ff u_inject_taken_sync (
+    .clk   (fclk_tree),
+    .rst_n (fclk_domain_rst_n),
+    .d     (inject_link_taken),
+    .q     (inject_link_taken_synced)
+  );
+
   // REGISTERS
   ahb_regs #(.POSTED_DEPTH(POSTED_DEPTH)) u_ahb_regs (
     .clk                   (fclk_tree),
@@ -809,6 +836,7 @@ module issoire_iocb #(
     .ahb_hresp             (ahb_hresp),
     .ahb_hrdata            (ahb_hrdata),
     .issue_enable          (issue_enable),
+    .strict_order          (strict_order),
     .probe_count           (probe_count),
     .credit_init           (credit_init),
     .inject_response_armed (inject_response_armed),
@@ -818,6 +846,7 @@ module issoire_iocb #(
     .inject_link_arm       (inject_link_arm),
     .inject_fields         (inject_fields),
     .inject_link_done      (inject_link_done_synced),
+    .inject_link_taken     (inject_link_taken_synced),
     .posted_sent           (posted_issue),
     .nonposted_sent        (nonposted_issue),
     .response_sent         (release_push),

@@ -3,8 +3,9 @@ module link_credit #(
   parameter int POSTED_DEPTH = 16
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,                      // port flags only, asserted at once
   input  logic        hub_rst_n,
+  input  logic        link_run,                   // synchronized lclk_rst_n
 
   // LINK RESET HANDSHAKE
   input  logic        flush_ack,
@@ -13,7 +14,8 @@ module link_credit #(
   output logic        link_active,
   output logic        clear_done,
   output logic        clear,
-  output logic        link_ready,
+  output logic        link_ready,                 // port copy
+  output logic        link_ready_local,           // copy for the link side's own logic
 
   // INGRESS EVENTS
   input  logic        posted_command_seen,
@@ -52,37 +54,30 @@ module link_credit #(
   } link_state_t;
 
   // HANDSHAKE
-  // The state survives a link reset, which it sees through a synchronized copy of the lclk reset.
+  // The state survives a link reset, which it sees through link_run.
   link_state_t state;
   link_state_t state_next;
-  logic        link_out_of_reset;
+  logic        take_limits;
   logic [4:0]  limit_pcmd;
   logic [3:0]  limit_npcmd;
   logic [5:0]  limit_pdat;
   logic [5:0]  limit_npdat;
 
-  sync_2ff u_reset_sync (
-    .clk   (clk),
-    .rst_n (hub_rst_n),
-    .d     (rst_n),
-    .q     (link_out_of_reset)
-  );
-
   always_comb begin
     state_next = state;
     case (state)
       LINK_REQUEST: begin
-        if (flush_ack && link_out_of_reset) begin
+        if (flush_ack && link_run) begin
           state_next = LINK_CLEARED;
         end
       end
       LINK_CLEARED: begin
-        if (!flush_ack && link_out_of_reset && fabric_side_zero) begin
+        if (!flush_ack && link_run && fabric_side_zero) begin
           state_next = LINK_RUN;
         end
       end
       LINK_RUN: begin
-        if (!link_out_of_reset) begin
+        if (!link_run) begin
           state_next = LINK_REQUEST;
         end
       end
@@ -93,6 +88,9 @@ module link_credit #(
   end
 
   assign clear = (state == LINK_REQUEST) & (state_next == LINK_CLEARED);
+
+  // The fabric side stops loading the shadow before it drops flush_ack.
+  assign take_limits = (state == LINK_CLEARED) & (state_next == LINK_RUN);
 
   always_ff @(posedge clk or negedge hub_rst_n) begin
     if (!hub_rst_n) begin
@@ -107,7 +105,7 @@ module link_credit #(
       state <= state_next;
       link_active <= (state_next == LINK_RUN);
       clear_done <= (state_next == LINK_CLEARED);
-      if (clear) begin
+      if (take_limits) begin
         limit_pcmd <= credit_shadow[4:0];
         limit_npcmd <= credit_shadow[8:5];
         limit_pdat <= credit_shadow[14:9];
@@ -116,12 +114,20 @@ module link_credit #(
     end
   end
 
-  // The port flag falls with the lclk reset itself.
+  // The port flag falls with the lclk reset itself, and the link side's own copy at an lclk edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_ready <= 1'b0;
     end else begin
-      link_ready <= (state == LINK_RUN) & link_out_of_reset;
+      link_ready <= (state == LINK_RUN) & link_run;
+    end
+  end
+
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
+      link_ready_local <= 1'b0;
+    end else begin
+      link_ready_local <= (state == LINK_RUN) & link_run;
     end
   end
 
@@ -167,7 +173,7 @@ module link_credit #(
   logic       grant_pdat;
   logic       grant_npdat;
 
-  assign granting = link_ready & (state == LINK_RUN);
+  assign granting = link_ready_local & (state == LINK_RUN);
   assign grant_pcmd = granting & ({1'b0, held_pcmd} + posted_in_use < {1'b0, limit_pcmd});
   assign grant_npcmd = granting & ({1'b0, held_npcmd} + nonposted_in_use < {1'b0, limit_npcmd});
   assign grant_pdat = granting & (held_pdat < limit_pdat)
@@ -175,21 +181,33 @@ module link_credit #(
   assign grant_npdat = granting & (held_npdat < limit_npdat)
                      & ({1'b0, nonposted_space} >= {1'b0, held_npdat + 6'd1, 3'd0});
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
       held_pcmd <= 5'd0;
       held_npcmd <= 4'd0;
       held_pdat <= 6'd0;
       held_npdat <= 6'd0;
-      link_rx_crd_pcmd <= 1'b0;
-      link_rx_crd_npcmd <= 1'b0;
-      link_rx_crd_pdat <= 1'b0;
-      link_rx_crd_npdat <= 1'b0;
+    end else if (!link_run) begin
+      held_pcmd <= 5'd0;
+      held_npcmd <= 4'd0;
+      held_pdat <= 6'd0;
+      held_npdat <= 6'd0;
     end else begin
       held_pcmd <= credit_step5(held_pcmd, grant_pcmd, posted_command_seen);
       held_npcmd <= 4'(credit_step5(5'(held_npcmd), grant_npcmd, nonposted_command_seen));
       held_pdat <= credit_step6(held_pdat, grant_pdat, posted_data_done);
       held_npdat <= credit_step6(held_npdat, grant_npdat, nonposted_data_done);
+    end
+  end
+
+  // PORT PULSES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_rx_crd_pcmd <= 1'b0;
+      link_rx_crd_npcmd <= 1'b0;
+      link_rx_crd_pdat <= 1'b0;
+      link_rx_crd_npdat <= 1'b0;
+    end else begin
       link_rx_crd_pcmd <= grant_pcmd;
       link_rx_crd_npcmd <= grant_npcmd;
       link_rx_crd_pdat <= grant_pdat;

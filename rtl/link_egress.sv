@@ -3,8 +3,10 @@ module link_egress
   import issoire_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        link_ready,
+  input  logic        rst_n,                      // port registers only, asserted at once
+  input  logic        hub_rst_n,
+  input  logic        link_run,                   // synchronized lclk_rst_n
+  input  logic        link_ready_local,
 
   // LINK TRANSMIT PORT
   output logic        link_tx_valid,
@@ -40,18 +42,25 @@ module link_egress
   logic       send_header;
   logic       header_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Pulses are counted only while link_ready is 1.
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
+      credit_cmd_pulse <= 1'b0;
+      credit_dat_pulse <= 1'b0;
+    end else if (!link_run) begin
       credit_cmd_pulse <= 1'b0;
       credit_dat_pulse <= 1'b0;
     end else begin
-      credit_cmd_pulse <= link_tx_crd_cmd;
-      credit_dat_pulse <= link_tx_crd_dat;
+      credit_cmd_pulse <= link_tx_crd_cmd & link_ready_local;
+      credit_dat_pulse <= link_tx_crd_dat & link_ready_local;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
+      cmd_credits <= 8'd0;
+      dat_credits <= 8'd0;
+    end else if (!link_run) begin
       cmd_credits <= 8'd0;
       dat_credits <= 8'd0;
     end else begin
@@ -86,10 +95,13 @@ module link_egress
   assign next_offset = next_release[16:14];
   assign next_slot = next_release[21:17];
 
-  assign release_pop = link_ready & ~release_empty & (~next_valid | send_header);
+  assign release_pop = link_ready_local & ~release_empty & (~next_valid | send_header);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
+      next_valid <= 1'b0;
+      next_release <= '0;
+    end else if (!link_run) begin
       next_valid <= 1'b0;
       next_release <= '0;
     end else if (release_pop) begin
@@ -111,11 +123,16 @@ module link_egress
   assign header_read = next_read;
   assign send_beat = current_active;
   assign last_beat = send_beat & (beats_left == 4'd1);
-  assign send_header = link_ready & ~current_active & next_valid & (cmd_credits != 8'd0)
+  assign send_header = link_ready_local & ~current_active & next_valid & (cmd_credits != 8'd0)
                      & (~next_read | ((dat_credits != 8'd0) & ~slot_full));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
+      current_active <= 1'b0;
+      beats_left <= 4'd0;
+      beat_addr <= 3'd0;
+      current_slot <= 5'd0;
+    end else if (!link_run) begin
       current_active <= 1'b0;
       beats_left <= 4'd0;
       beat_addr <= 3'd0;
@@ -152,21 +169,32 @@ module link_egress
   assign header = {47'd0, next_count, next_src_tag, next_unit, 1'b0,
                    next_read ? KIND_READ_RESPONSE : KIND_TARGET_DONE};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
       s1_valid <= 1'b0;
       s1_header <= 1'b0;
-      s1_header_data <= '0;
       s2_valid <= 1'b0;
       s2_header <= 1'b0;
-      s2_header_data <= '0;
-      buffer_word <= '0;
+    end else if (!link_run) begin
+      s1_valid <= 1'b0;
+      s1_header <= 1'b0;
+      s2_valid <= 1'b0;
+      s2_header <= 1'b0;
     end else begin
       s1_valid <= send_header | send_beat;
       s1_header <= send_header;
-      s1_header_data <= header;
       s2_valid <= s1_valid;
       s2_header <= s1_header;
+    end
+  end
+
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
+      s1_header_data <= '0;
+      s2_header_data <= '0;
+      buffer_word <= '0;
+    end else begin
+      s1_header_data <= header;
       s2_header_data <= s1_header_data;
       buffer_word <= read_data;
     end
@@ -193,13 +221,22 @@ module link_egress
       link_tx_ctl <= 1'b0;
       link_tx_data <= '0;
       link_tx_poison <= 1'b0;
-      corrected_event <= 1'b0;
-      poison_event <= 1'b0;
     end else begin
       link_tx_valid <= s2_valid;
       link_tx_ctl <= s2_valid & s2_header;
       link_tx_data <= s2_header ? s2_header_data : (s2_data ? payload[63:0] : 64'd0);
       link_tx_poison <= s2_data & uncorrectable;
+    end
+  end
+
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
+      corrected_event <= 1'b0;
+      poison_event <= 1'b0;
+    end else if (!link_run) begin
+      corrected_event <= 1'b0;
+      poison_event <= 1'b0;
+    end else begin
       corrected_event <= s2_data & corrected;
       poison_event <= s2_data & uncorrectable;
     end

@@ -3,14 +3,14 @@ module link_ingress
   import issoire_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        hub_rst_n,
+  input  logic        link_run,                   // synchronized lclk_rst_n
 
   // LINK RECEIVE PORT
   input  logic        link_rx_valid,
   input  logic        link_rx_ctl,
   input  logic [63:0] link_rx_data,
-  input  logic        link_ready,
+  input  logic        link_ready_local,
 
   // CREDIT STATE
   input  logic        posted_full,
@@ -42,6 +42,7 @@ module link_ingress
   input  logic        inject_arm,
   input  logic [12:0] inject_fields,
   output logic        inject_done,
+  output logic        inject_taken,
 
   // EVENTS
   output logic        malformed_event,
@@ -54,17 +55,29 @@ module link_ingress
   logic [63:0] rx_data;
   logic        rx_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The link reset clears the link side at an lclk edge, so that the buffer and crossing
+  // writes behind these registers see it as timed data.
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
       rx_valid <= 1'b0;
       rx_ctl <= 1'b0;
-      rx_data <= '0;
+      rx_ready <= 1'b0;
+    end else if (!link_run) begin
+      rx_valid <= 1'b0;
+      rx_ctl <= 1'b0;
       rx_ready <= 1'b0;
     end else begin
       rx_valid <= link_rx_valid;
       rx_ctl <= link_rx_ctl;
+      rx_ready <= link_ready_local;
+    end
+  end
+
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
+      rx_data <= '0;
+    end else begin
       rx_data <= link_rx_data;
-      rx_ready <= link_ready;
     end
   end
 
@@ -129,8 +142,14 @@ module link_ingress
   assign take_beat = data_beat & (beats_left != 4'd0);
   assign last_data = take_beat & (beats_left == 4'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
+      beats_left <= 4'd0;
+      beat_index <= 3'd0;
+      packet_posted <= 1'b0;
+      packet_stored <= 1'b0;
+      first_be <= 8'd0;
+    end else if (!link_run) begin
       beats_left <= 4'd0;
       beat_index <= 3'd0;
       packet_posted <= 1'b0;
@@ -198,13 +217,17 @@ module link_ingress
     end
   end
 
+  assign inject_taken = arm_seen;
   assign inject_target = packet_posted ? (inject_target_held == 2'd1) : (inject_target_held == 2'd2);
   assign inject_now = inject_arm & arm_seen & ~inject_done & (posted_write | nonposted_write)
                     & inject_target & (beat_index == inject_beat_held);
 
   // EVENTS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
+      malformed_event <= 1'b0;
+      overflow_event <= 1'b0;
+    end else if (!link_run) begin
       malformed_event <= 1'b0;
       overflow_event <= 1'b0;
     end else begin

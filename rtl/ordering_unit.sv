@@ -12,6 +12,7 @@ module ordering_unit
   input  logic                    normal,
   input  logic                    flush,
   input  logic                    clear,
+  input  logic                    strict_order,
 
   // COMMAND CROSSINGS
   input  logic                    posted_fifo_empty,
@@ -292,9 +293,14 @@ module ordering_unit
 
   assign np_enqueue = normal & np_pop_valid & (np_count != 4'(NP_DEPTH)) & stamp_reached;
 
-  // Older writes of the same stream, from the valid bits of the next cycle
+  // Older writes of the same stream, from the valid bits of the next cycle. Under
+  // strict order a request is queued as one without PassPW.
+  logic pass_posted;
+
+  assign pass_posted = np_pop_data[51] & ~strict_order;
+
   for (genvar entry = 0; entry < POSTED_DEPTH; entry++) begin : g_depend
-    assign depend_new[entry] = ~np_pop_data[51] & posted_valid_keep[entry]
+    assign depend_new[entry] = ~pass_posted & posted_valid_keep[entry]
                              & (posted_unit[entry] == np_pop_data[44:40]);
   end
 

@@ -48,7 +48,14 @@ scheme = "reset"
 from = ["lclk_rst_n"]
 to = ["u_lclk_rst_sync.released", "u_lclk_rst_sync.reset_stage1"]
 modes = ["func"]
-reason = "the link reset is asserted asynchronously and released through the two-stage lclk reset synchronizer"
+reason = "the link reset clears the link port registers at once through the two-stage lclk reset synchronizer, which releases them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lclk_rst_n"]
+to = ["u_link_rst_sync.sync_stage1"]
+modes = ["func"]
+reason = "the link reset reaches the rest of the lclk side as link_run, out of a two-flop synchronizer, so that it clears them at an lclk edge"
 
 [[crossing]]
 scheme = "reset"
@@ -69,8 +76,8 @@ reason = "the top bit of a Gray code equals the top bit of its binary count, so 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_credit_mgr.u_fab_credit.flush_ack", "u_credit_mgr.u_link_credit.clear_done", "u_credit_mgr.u_link_credit.link_active", "u_ahb_regs.inject_link_arm", "u_link_ingress.inject_done"]
-reason = "level flags of the link-reset handshake (flush_ack, clear_done, link_active) and of the link error-injection handshake (arm, done), each held until the other side answers"
+from = ["u_credit_mgr.u_fab_credit.flush_ack", "u_credit_mgr.u_link_credit.clear_done", "u_credit_mgr.u_link_credit.link_active", "u_ahb_regs.inject_link_arm", "u_link_ingress.arm_seen", "u_link_ingress.inject_done"]
+reason = "level flags of the link-reset handshake (flush_ack, clear_done, link_active) and of the link error-injection handshake (arm, taken, done), each held until the other side answers"
 
 [[crossing]]
 scheme = "qualified"
@@ -80,12 +87,12 @@ reason = "FIFO words, read only after the synchronized write pointer shows them 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.inject_fields"]
-reason = "error-injection fields, held while inject_link_arm is up and taken by the link side only when its synchronized copy rises"
+reason = "error-injection fields, loaded only as inject_link_arm rises after the link side has dropped its copy of the previous arm, held while it is up, and taken by the link side only when its synchronized copy rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_credit_mgr.u_fab_credit.credit_shadow"]
-reason = "initial link credits, written before flush_ack rises and taken by the link side only on the clear that follows the synchronized flush_ack"
+reason = "initial link credits, loaded from CREDIT_INIT only while the fabric side flushes and acknowledges, and taken by the link side only on its step to run, after the synchronized flush_ack has fallen"
 
 # POWER
 
