@@ -1084,7 +1084,8 @@ Resets and link_ready
 
 - ``fclk_rst_n`` (hub reset) may be asserted at any time but must be released synchronously to ``fclk``, from a
   register on ``fclk``, as AHB requires. It resets the whole block, and the fabric must be reset with the hub.
-- ``lclk_rst_n`` (link warm reset) is asynchronous in both directions and resets the link side only.
+- ``lclk_rst_n`` (link warm reset) is asynchronous in both directions and resets the link side only. ``lclk`` must
+  run while it is low, and it must stay low for at least 3 ``lclk`` cycles.
 
 After a hub reset the AHB port takes an address phase in the first cycle and holds its data phase with
 ``ahb_hreadyout`` at 0 until the ``fclk`` domain is out of reset. ``link_ready`` rises once both domains are out of
@@ -1097,11 +1098,12 @@ accessible throughout.
 
 The link layer must follow ``link_ready``.
 
-- While ``link_ready`` is 0 it must not send, and beats and transmit credit pulses are ignored.
+- While ``link_ready`` is 0 it must not send, and beats and transmit credit pulses are ignored. In the first 3
+  ``lclk`` cycles after ``lclk_rst_n`` falls, before the link side is cleared, they can still be taken.
 - When ``link_ready`` falls it discards every receive credit it holds, and it drops a response whose beats stop.
 - After ``link_ready`` rises it counts receive credits from the grant pulses only, and it returns transmit credits
-  with ``link_tx_crd_*``. The bridge grants all initial credits within 40 cycles, one pulse per cycle on each
-  ``link_rx_crd_*`` output.
+  with ``link_tx_crd_*``. The initial credits come one pulse per cycle on each ``link_rx_crd_*`` output, and a write
+  sent meanwhile can hold back the last data credits beyond 40 cycles (doc/interface.rst, Receive credits).
 
 Fabric assumptions
 ------------------

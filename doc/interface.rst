@@ -169,9 +169,9 @@ Receive credits
 ~~~~~~~~~~~~~~~
 
 The link layer sends a packet only while it holds a command credit of the packet's virtual channel, and for a write
-also a data credit of that channel. Posted writes use the posted channel; non-posted writes and reads use the
-non-posted channel. A data credit covers one packet of up to 64 bytes. Every pulse on a ``link_rx_crd_*`` output
-grants one credit.
+also a data credit of that channel. Posted writes use the posted channel, and non-posted writes and reads use the
+non-posted channel. A command of a reserved kind spends one non-posted command credit and no data credit. A data
+credit covers one packet of up to 64 bytes. Every pulse on a ``link_rx_crd_*`` output grants one credit.
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +192,11 @@ grants one credit.
      - ``CREDIT_INIT.NPDAT``, at most 32
      - 8 beats of the non-posted buffer are free and not promised to other credits
 
-The initial credits are granted after ``link_ready`` rises, one pulse per cycle on each output, so a link layer sees
-all of them within 40 cycles. The link layer discards every credit it holds when ``link_ready`` falls. A packet that
-arrives without a credit when its queue or buffer is full is dropped, and ``ERR_STATUS.OVERFLOW`` is set.
+The initial credits are granted after ``link_ready`` rises, one pulse per cycle on each output, so a link layer that
+sends no write meanwhile has all of them in the first 40 ``lclk`` cycles with ``link_ready`` at 1. A data credit spent
+on a write counts as held until the write's last data beat, so the remaining data credits can come later while a write
+arrives. The link layer discards every credit it holds when ``link_ready`` falls. A packet that arrives without a
+credit when its queue or buffer is full is dropped, and ``ERR_STATUS.OVERFLOW`` is set.
 
 Transmit packets
 ~~~~~~~~~~~~~~~~
@@ -229,9 +231,10 @@ has an uncorrectable error is sent with ``link_tx_poison`` set, and its data is 
 only while the bridge holds a response command credit, and a read response also needs a response data credit.
 Both counters are 0 after any reset, and the link layer returns credits with the ``link_tx_crd_*`` pulses after
 ``link_ready`` rises. The bridge starts the next response in the cycle after the last beat of the previous one, so a
-sustained read stream keeps ``link_tx_valid`` high. The order of responses is free. The link layer matches each
-response to its request by ``unit_id`` and ``src_tag``, and a device never has two non-posted requests outstanding
-with one pair of them. When several transactions complete together, the lowest tag is sent first.
+sustained read stream keeps ``link_tx_valid`` high. Responses leave in the order in which completed transactions
+enter the release queue (8 entries), which takes the lowest completed tag first. The link layer matches each response
+to its request by ``unit_id`` and ``src_tag``, and a device never has two non-posted requests outstanding with one
+pair of them.
 
 Fabric port
 -----------
@@ -366,7 +369,8 @@ A clean probe response is one beat. A dirty probe response is 8 beats of the lin
 data of the same beat whichever of the two arrives first. A write completes with one write-done. Beats of different
 responses may interleave in any order and on any tags, one beat per cycle, and ``fab_rsp_ctl`` is 1 on the beat that
 completes each response. The bridge takes a beat every cycle, also back to back on one tag. A beat on a tag that is
-not outstanding, or a response beyond the expected number, is ignored and sets ``ERR_STATUS.UNEXPECTED``.
+not outstanding, a response of a kind that its transaction does not take, or a response beyond the expected number is
+ignored and sets ``ERR_STATUS.UNEXPECTED``.
 
 The fabric must keep the order of requests from this bridge on each channel. The home must invalidate every cached
 copy of a line, and merge dirty data, before it returns write-done for a DMA write to that line. The bridge sends no
@@ -444,7 +448,8 @@ Register port
    * - ``ahb_hsize``
      - in
      - 3
-     - Transfer size. Every access is taken as a word access.
+     - Transfer size. Every access is taken as a word access to the word at ``ahb_haddr[11:2]``, and a write takes
+       all 32 bits of ``ahb_hwdata``.
    * - ``ahb_hwdata``
      - in
      - 32
@@ -493,7 +498,8 @@ Unmapped addresses read 0 and ignore writes, and writes to read-only fields are 
      - 0 ``ISSUE_ENABLE``
      - RW
      - 1
-     - 0 stops new requests to the fabric. Issued ones complete.
+     - 0 stops new requests to the fabric. Issued ones complete. No command beat starts later than 4 ``fclk`` cycles
+       after the data phase of the write that clears it.
    * - 0x004
      - ``CTRL``
      - 1 ``STRICT_ORDER``
@@ -506,14 +512,16 @@ Unmapped addresses read 0 and ignore writes, and writes to read-only fields are 
      - 2:0
      - RW
      - 2
-     - Probe responses that each read waits for, taken when the read is sent.
+     - Probe responses that each read waits for, taken when the read is chosen, 4 ``fclk`` cycles before its command
+       beat.
    * - 0x00C
      - ``CREDIT_INIT``
      - 4:0 ``PCMD``, 11:8 ``NPCMD``, 21:16 ``PDAT``, 29:24 ``NPDAT``
      - RW
      - ``POSTED_DEPTH``, 8, 32, 32
      - Initial link receive credits, applied when ``link_ready`` next rises. A value of 0 or above the maximum
-       gives the maximum.
+       gives the maximum. A write whose data phase ends less than 7 ``lclk`` cycles before ``link_ready`` rises
+       may be applied only at the next rise.
    * - 0x010
      - ``ERR_STATUS``
      - 0 ``CORRECTED``, 1 ``POISON_FABRIC``, 2 ``POISON_LINK``, 3 ``MALFORMED``, 4 ``UNEXPECTED``, 5 ``LINK_RESET``,
@@ -522,7 +530,9 @@ Unmapped addresses read 0 and ignore writes, and writes to read-only fields are 
      - 0
      - Sticky error flags. ``CORRECTED`` is a single-bit error corrected in any buffer. ``POISON_FABRIC`` is a
        beat sent with ``fab_req_poison``. ``POISON_LINK`` is a beat sent with ``link_tx_poison``.
-       ``LINK_RESET`` is set by every link reset alone.
+       ``LINK_RESET`` is set by every link reset alone that begins while ``link_ready`` is 1. One that begins while
+       ``link_ready`` is 0, as after a hub reset or at power-up, may leave it 0. A flag whose event arrives in the
+       cycle of a write that clears it stays set.
    * - 0x014
      - ``ERR_CORRECTED``
      - 15:0
@@ -559,20 +569,29 @@ Unmapped addresses read 0 and ignore writes, and writes to read-only fields are 
      - RW
      - 0
      - While ``ARM`` is 1, the next word written into buffer ``TARGET`` (0 response, 1 posted, 2 non-posted) at
-       beat ``BEAT`` of its packet has its code XORed with ``CODE_MASK``, and ``ARM`` then clears. One mask bit
-       gives a corrected error, two give an uncorrectable one. A word of the response buffer is at beat index
-       ``fab_rsp_beat`` of its line.
+       beat ``BEAT`` of its packet has its code XORed with ``CODE_MASK``, and ``ARM`` then clears. ``TARGET`` 3
+       selects no buffer, and ``ARM`` then stays 1. The arm reaches each buffer within 4 cycles of that buffer's
+       write clock after the write's data phase, and a word written in that time may or may not be the one hit. A
+       write while ``ARM`` is 1 reaches the posted and non-posted buffers within 12 ``lclk`` and 8 ``fclk`` cycles,
+       and until then a word can be hit under the earlier value. A
+       word of the response buffer is at beat index ``fab_rsp_beat`` of its line. A mask of one bit gives a
+       corrected error and a mask of two bits an uncorrectable one. A larger mask acts as the code decodes it, and
+       can give a corrected beat with one data or byte-enable bit flipped.
    * - 0x02C
      - ``STATUS``
      - 0 ``READY``, 1 ``LINK_UP``, 2 ``LINK_RESET_ACTIVE``, 13:8 ``TAGS_IN_USE``, 21:16 ``SLOTS_IN_USE``,
        28:24 ``POSTED_IN_USE``
      - RO
-     - 0
-     - Non-posted tags, response slots and posted entries in use.
+     - 0x5
+     - ``READY`` is 1 once the ``fclk`` domain is out of reset, and ``LINK_UP`` once the ``fclk`` side has completed
+       the reset handshake. ``LINK_RESET_ACTIVE`` is the inverse of ``LINK_UP``. The other fields count the
+       non-posted tags, response slots and posted entries in use.
+
+A request is counted in ``POSTED_COUNT`` or ``NONPOSTED_COUNT``, and its tag and slot are counted in ``STATUS``,
+from two ``fclk`` cycles before its command beat.
 
 Each buffer word is 64 data bits and 8 byte enables under an 8-bit SEC-DED code. A single-bit error in a word is
-corrected on its way out and counted. A double error makes the beat poisoned on its way out. An injected error
-changes code bits only, so a corrected beat always carries its original data.
+corrected on its way out and counted. A double error makes the beat poisoned on its way out.
 
 Resets
 ------
@@ -591,17 +610,23 @@ initial credits are granted. The fabric must grant its request and probe credits
 Link reset alone
 ~~~~~~~~~~~~~~~~
 
-``lclk_rst_n`` low with ``fclk_rst_n`` high is a warm reset of the link. ``link_ready`` falls at once, and nothing
-is taken from the link until it rises again. The ``fclk`` side then does the following:
+``lclk_rst_n`` low with ``fclk_rst_n`` high is a warm reset of the link. ``lclk`` must keep running, and
+``lclk_rst_n`` must stay low for at least 3 ``lclk`` cycles. ``link_ready`` and the other link outputs fall at once.
+The rest of the link side is cleared at the third ``lclk`` edge after the fall (the fourth when its synchronizer
+resolves late), so a beat or transmit credit pulse that arrives before then can still be taken. A beat is then written
+and counted whole. After that nothing is taken from the link until ``link_ready`` rises again. The ``fclk`` side then
+does the following:
 
-- It stops taking commands from the link side and discards queued commands that have not been sent.
+- It stops taking commands from the link side and discards queued commands that have not been sent. A request can
+  still be sent up to 3 ``lclk`` and 8 ``fclk`` cycles after ``lclk_rst_n`` falls.
 - A posted write that has been sent with beats still missing is ended with those beats poisoned and their byte
-  enables 0.
+  enables 0. Every beat taken before the link side is cleared is written and counted, so only beats that the link
+  layer never sent are missing.
 - It waits until every sent posted write has its write-done and every sent non-posted request has completed. Read
   data and target-done responses of these requests are dropped.
 - It frees every response slot and clears its side of every crossing and credit counter.
 
 Only then does the link side clear its own side, and ``link_ready`` rises with new initial credits. The registers,
-the fabric credits and ``ERR_STATUS`` keep their values, and ``ERR_STATUS.LINK_RESET`` is set. The link reset
-completes only after all sent fabric requests have completed, so it lasts as long as the slowest outstanding fabric
-response.
+the fabric credits and ``ERR_STATUS`` keep their values, and ``ERR_STATUS.LINK_RESET`` is set as the register table
+gives. The link reset completes only after all sent fabric requests have completed, so it lasts as long as the
+slowest outstanding fabric response.

@@ -67,7 +67,8 @@ Every kit cell and macro sits behind a wrapper: ``dpbuf_256x80``, ``tag_ram_64x6
 Link ingress
 ~~~~~~~~~~~~
 
-- I0 is the port register. A beat is taken only while ``link_ready`` is 1.
+- I0 is the port register. A beat is taken only while the link side's own copy of ``link_ready`` is 1, which
+  falls at the third ``lclk`` edge of a link reset.
 - I1 splits command and data beats. A command is checked (kind, line crossing), stamped with the number of posted
   commands received before it, and pushed into its command crossing with the buffer index of its first data beat. A
   data beat gets its byte enables (``first_be`` on beat 0, all ones after) and its code, and ``ERR_INJECT`` is
@@ -169,6 +170,9 @@ Crossings
    * - reset handshake
      - both
      - synchronized link reset, ``flush_ack`` and ``clear_done``
+   * - link error injection
+     - both
+     - arm out, taken and done back, with the fields held while the arm is up
 
 Every crossing ends in a ``sync_2ff``. A word of a flop FIFO is read only after the pointer that covers it has passed
 the reader's synchronizer.
@@ -328,7 +332,8 @@ Resets
 ``fclk_rst_n`` is the hub reset and ``lclk_rst_n`` the link's warm reset, both active low. No port takes a transfer
 while the logic behind it is in reset. ``link_ready`` guards the link port, the fabric is reset with the hub, and the
 AHB port holds its first data phase after a hub reset with wait states. While ``link_ready`` is 0, receive beats and
-transmit credit pulses are ignored and nothing is sent on the link.
+transmit credit pulses are ignored and nothing is sent on the link, apart from the first cycles of a link reset given
+below.
 
 .. list-table::
    :header-rows: 1
@@ -337,12 +342,19 @@ transmit credit pulses are ignored and nothing is sent on the link.
      - fclk domain
      - lclk domain
    * - hub reset (``fclk_rst_n``)
-     - The bulk through a reset synchronizer, the AHB front end directly. Queues, tags, slots, fabric credits and
-       registers are cleared.
+     - The bulk through a reset synchronizer, the AHB front end and the fabric credit counters directly. Queues,
+       tags, slots, fabric credits and registers are cleared.
      - Reset through its own reset synchronizer, crossing pointers included.
    * - link reset alone (``lclk_rst_n``)
      - Not reset. It drains and clears its halves of the crossings in the handshake below.
-     - Reset, except the ``lclk`` halves of the crossing pointers, which hold until the handshake clears them.
+     - Cleared at an ``lclk`` edge through ``link_run``, except the ``lclk`` halves of the crossing pointers, which
+       hold until the handshake clears them. The link port registers clear at once.
+
+The link reset reaches the ``lclk`` side as ``link_run``, the output of a two-flop synchronizer, and clears it
+synchronously. Only the hub reset clears ``lclk`` registers asynchronously. The registers behind the inbound buffers,
+the command crossings and the event counters therefore see a link reset as timed data, and a beat is either written
+and counted or neither. The link port registers (``link_ready``, ``link_rx_crd_*`` and ``link_tx_*``) have a reset
+synchronizer of their own, so the port falls quiet at once.
 
 Hub reset
 ~~~~~~~~~
@@ -352,8 +364,9 @@ sending and discards its credits. A response cut short on ``link_tx_*`` is incom
 The fabric is reset with the hub, so no response to an earlier request arrives afterwards, and it grants its request
 and probe credits again once the hub reset ends.
 
-The hub releases ``fclk_rst_n`` synchronously to ``fclk``. The AHB front end takes it directly, so an address phase in
-the first cycle after the release is taken, and its data phase is held with ``ahb_hreadyout`` at 0 until the rest of
+The hub releases ``fclk_rst_n`` synchronously to ``fclk``. The AHB front end and the fabric credit counters take it
+directly, so credit pulses from the first cycle after the release are counted and an address phase in that cycle is
+taken, and its data phase is held with ``ahb_hreadyout`` at 0 until the rest of
 the ``fclk`` domain has left reset. ``link_ready`` rises after both domains are out of reset and the handshake below
 has run (with nothing to drain), and then the initial credits are granted, one pulse per cycle on each credit output.
 
@@ -362,8 +375,9 @@ Link reset alone
 
 ``lclk_rst_n`` low with ``fclk_rst_n`` high resets the link side while the ``fclk`` side keeps its state and drains.
 
-1. ``link_ready`` falls at once and the ``lclk`` bulk is reset. The ``lclk`` halves of the crossing pointers hold
-   their values, so the ``fclk`` side never sees stale buffer words as new data.
+1. ``link_ready`` falls at once, and the ``lclk`` bulk is cleared at the third ``lclk`` edge after the fall (the fourth
+   when the synchronizer resolves late). A beat taken before then is written and counted whole. The ``lclk`` halves
+   of the crossing pointers hold their values, so the ``fclk`` side never sees stale buffer words as new data.
 2. The ``fclk`` side sees the synchronized link reset. It stops taking commands and discards queued commands that have
    not been sent.
 3. A posted write that has been sent with beats missing is ended with those beats poisoned and their byte enables 0.
@@ -375,11 +389,15 @@ Link reset alone
 6. On the synchronized ``flush_ack`` the ``lclk`` side clears its halves of the crossings and raises ``clear_done``.
 7. The ``fclk`` side resumes once it sees ``clear_done`` and the synchronized ``lclk`` pointers read 0, and it drops
    ``flush_ack``.
-8. The ``lclk`` side drops ``clear_done``. Once ``lclk_rst_n`` is high it raises ``link_ready`` and grants the
-   initial credits.
+8. The ``lclk`` side drops ``clear_done``. Once ``lclk_rst_n`` is high and it sees ``flush_ack`` low, it takes the
+   credit limits, raises ``link_ready`` and grants the initial credits.
 
-The fabric credits, the registers and ``ERR_STATUS`` keep their values, and ``ERR_STATUS.LINK_RESET`` is set. The
-registers stay accessible throughout. The link reset lasts as long as the slowest outstanding fabric response.
+The ``fclk`` side keeps a shadow of the credit limits that follows ``CREDIT_INIT`` while it flushes and acknowledges,
+and holds it once it drops ``flush_ack``, so a ``CREDIT_INIT`` written during a long link reset is applied.
+
+The fabric credits, the registers and ``ERR_STATUS`` keep their values, and ``ERR_STATUS.LINK_RESET`` is set as
+doc/interface.rst gives. The registers stay accessible throughout. The link reset lasts as long as the slowest
+outstanding fabric response.
 
 The testbench applies each reset alone in mid-traffic (hub_reset and link_reset runs) and makes an access in the
 first cycle after it ends, a register access on AHB and a write and a read on the link as soon as credits allow.

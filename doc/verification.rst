@@ -38,14 +38,14 @@ and invalidated every cached copy. A read takes the line as it stands when its r
 goes back to memory and stays in its cache as clean. Requests of one channel to one line take effect in arrival
 order. The memory data of a read with a dirty copy is the stale memory line, so a wrong merge shows in the data.
 
-Every request on the fabric is matched against the link request that it serves, in link arrival order per channel.
-Its kind, tag range, address, count, data, byte enables and poison are checked, as are the credits of its channel, the
+Every request on the fabric is matched against the link request that it serves, in link arrival order per channel. Its
+kind, tag range, address, count, data, byte enables and poison are checked, as are the credits of its channel, the
 probe that must come with a read, and the exclusive use of the request channel by an open posted write. A request
 without PassPW must leave after the write-done of every older posted write of its stream has been taken. Every link
-response must come in the order of fabric completion with the request's ``unit_id``, ``src_tag`` and ``count``, the
-model's line data, the expected poison and a response credit. At rest the receive credits must be back at their
-initial values, ``STATUS`` must show no tag, slot or posted entry in use, and ``ERR_STATUS`` and the five counters
-must equal what the ports have shown.
+response must come with the request's ``unit_id``, ``src_tag`` and ``count``, in any order (the release order is not
+checked), the model's line data, the expected poison and a response credit. At rest the receive credits must be back
+at their initial values, ``STATUS`` must show no tag, slot or posted entry in use, and ``ERR_STATUS`` and the five
+counters must equal what the ports have shown.
 
 The agents drive and sample at the falling edge, so a domain that launched its outputs on the wrong edge would still
 pass every cycle check. The testbench therefore also checks, in every run, that each link output changes only in the
@@ -161,8 +161,8 @@ Limits
 
 The counters are not run to saturation or wrap, because that takes 65,535 or 2\ :sup:`32` events. Response command and
 data credits are returned up to 8 of each in normal traffic, and once 260 at a time, since the interface gives no
-maximum. The reserved command kinds name no
-channel, so the testbench spends a posted command credit on each and checks the credits again after a link reset.
+maximum. The testbench spends a non-posted command credit on each command of a reserved kind and checks the credits
+again after a link reset.
 
 Mutant survivors
 ----------------

@@ -13,9 +13,9 @@ FOUR_STATE_SOURCES ?=
 
 .PHONY: own-checks four-state-sim scan-shift-sim skew-schedule offset-slacks hold-share utilization-em \
   four-state-bad scan-shift-bad scan-shift-spare-bad skew-schedule-bad skew-schedule-over-bound hold-share-bad utilization-em-bad \
-  utilization-em-unmatched-bad
+  utilization-em-unmatched-bad link-reset-reach link-reset-reach-bad
 
-own-checks: four-state-sim scan-shift-sim skew-schedule hold-share utilization-em
+own-checks: four-state-sim scan-shift-sim skew-schedule hold-share utilization-em link-reset-reach
 
 # OWN CHECKS
 four-state-sim:
@@ -36,6 +36,9 @@ hold-share:
 
 utilization-em:
 	python3 scripts/utilization_em.py $(START_DB) $(FINAL_DB) $(SIGNOFF_OUT)
+
+link-reset-reach:
+	REACH_NETLIST=$(SCAN_NETLIST) sta -no_splash -exit scripts/link_reset_reach.tcl
 
 # BAD INPUTS
 # Each of these runs a check on a broken input and must fail.
@@ -70,3 +73,7 @@ utilization-em-bad:
 
 utilization-em-unmatched-bad:
 	python3 scripts/utilization_em.py $(START_DB) $(FINAL_DB) tests/cases/em_unmatched
+
+link-reset-reach-bad:
+	python3 tests/cases/ingress_async_clear.py $(SCAN_NETLIST) $(CHECKS_WORK)/link_reset_reach_bad/ingress_async.v
+	REACH_NETLIST=$(CHECKS_WORK)/link_reset_reach_bad/ingress_async.v sta -no_splash -exit scripts/link_reset_reach.tcl
