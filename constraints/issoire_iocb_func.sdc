@@ -138,9 +138,9 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports fclk_rst_n] -to [get_c
 # No removal check at the synchronizer, whose second stage holds the reset
 set_false_path -hold -from [get_ports fclk_rst_n] -to [get_clocks lclk]
 
-# The link warm reset is asynchronous. It enters the reset synchronizer of
-# the link port registers and the synchronizer of link_run, which clears the
-# rest of the lclk side at an lclk edge.
+# The link warm reset is asynchronous and enters only the reset synchronizer
+# of the link port registers. The rest of the lclk side takes it from there
+# through the synchronizer of link_run, at an lclk edge.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports lclk_rst_n] -to [get_clocks {fclk lclk}]
-# No removal or hold check at the synchronizers, whose second stages resolve it
+# No removal check at the synchronizers, whose second stages hold the reset
 set_false_path -hold -from [get_ports lclk_rst_n] -to [get_clocks {fclk lclk}]

@@ -1084,8 +1084,7 @@ Resets and link_ready
 
 - ``fclk_rst_n`` (hub reset) may be asserted at any time but must be released synchronously to ``fclk``, from a
   register on ``fclk``, as AHB requires. It resets the whole block, and the fabric must be reset with the hub.
-- ``lclk_rst_n`` (link warm reset) is asynchronous in both directions and resets the link side only. ``lclk`` must
-  run while it is low, and it must stay low for at least 3 ``lclk`` cycles.
+- ``lclk_rst_n`` (link warm reset) is asynchronous in both directions and resets the link side only.
 
 After a hub reset the AHB port takes an address phase in the first cycle and holds its data phase with
 ``ahb_hreadyout`` at 0 until the ``fclk`` domain is out of reset. ``link_ready`` rises once both domains are out of

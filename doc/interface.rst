@@ -74,7 +74,8 @@ Link port
    * - ``link_rx_valid``
      - in
      - 1
-     - A receive beat is present. It is taken only while ``link_ready`` is 1.
+     - A receive beat is present. It is taken only while ``link_ready`` is 1, apart from the first ``lclk`` cycles
+       of a link reset (Link reset alone).
    * - ``link_rx_ctl``
      - in
      - 1
@@ -610,12 +611,11 @@ initial credits are granted. The fabric must grant its request and probe credits
 Link reset alone
 ~~~~~~~~~~~~~~~~
 
-``lclk_rst_n`` low with ``fclk_rst_n`` high is a warm reset of the link. ``lclk`` must keep running, and
-``lclk_rst_n`` must stay low for at least 3 ``lclk`` cycles. ``link_ready`` and the other link outputs fall at once.
-The rest of the link side is cleared at the third ``lclk`` edge after the fall (the fourth when its synchronizer
-resolves late), so a beat or transmit credit pulse that arrives before then can still be taken. A beat is then written
-and counted whole. After that nothing is taken from the link until ``link_ready`` rises again. The ``fclk`` side then
-does the following:
+``lclk_rst_n`` low with ``fclk_rst_n`` high is a warm reset of the link, however short the pulse. ``link_ready`` and
+the other link outputs fall at once. The rest of the link side is cleared at the third ``lclk`` edge after the fall
+(the fourth when its synchronizer resolves late), so a beat or transmit credit pulse that arrives before then can
+still be taken. A beat is then written and counted whole. After that nothing is taken from the link until
+``link_ready`` rises again. The ``fclk`` side then does the following:
 
 - It stops taking commands from the link side and discards queued commands that have not been sent. A request can
   still be sent up to 3 ``lclk`` and 8 ``fclk`` cycles after ``lclk_rst_n`` falls.

@@ -350,11 +350,12 @@ below.
      - Cleared at an ``lclk`` edge through ``link_run``, except the ``lclk`` halves of the crossing pointers, which
        hold until the handshake clears them. The link port registers clear at once.
 
-The link reset reaches the ``lclk`` side as ``link_run``, the output of a two-flop synchronizer, and clears it
-synchronously. Only the hub reset clears ``lclk`` registers asynchronously. The registers behind the inbound buffers,
-the command crossings and the event counters therefore see a link reset as timed data, and a beat is either written
-and counted or neither. The link port registers (``link_ready``, ``link_rx_crd_*`` and ``link_tx_*``) have a reset
-synchronizer of their own, so the port falls quiet at once.
+The link port registers (``link_ready``, ``link_rx_crd_*`` and ``link_tx_*``) are cleared at once through their own
+reset synchronizer, so the port falls quiet at once. The rest of the ``lclk`` side takes the link reset from that
+synchronizer's output through a two-flop synchronizer, as ``link_run``, and is cleared synchronously. Only the hub
+reset clears ``lclk`` registers asynchronously. The registers behind the inbound buffers, the command crossings and
+the event counters therefore see a link reset as timed data, and a beat is either written and counted or neither.
+A pulse on ``lclk_rst_n`` too short to span an ``lclk`` edge still resets the whole link side.
 
 Hub reset
 ~~~~~~~~~

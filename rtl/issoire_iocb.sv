@@ -85,11 +85,12 @@ module issoire_iocb #(
   );
 
   // RESETS
-  // The lclk halves of the crossings reset only with the hub. The link reset clears the rest of the
-  // lclk side at an lclk edge through link_run, and only the link port registers at once.
+  // The lclk halves of the crossings reset only with the hub. The link reset clears the link port
+  // registers at once, and the rest of the lclk side at an lclk edge through link_run.
   logic fclk_domain_rst_n;
   logic fclk_domain_released;
   logic lclk_domain_rst_n;
+  logic lclk_domain_released;
   logic lclk_hub_rst_n;
   logic link_run;
 
@@ -106,7 +107,7 @@ module issoire_iocb #(
     .rst_n_in  (lclk_rst_n & fclk_rst_n),
     .test_mode (test_mode),
     .rst_n_out (lclk_domain_rst_n),
-    .released  ()
+    .released  (lclk_domain_released)
   );
 
   rst_sync u_lclk_hub_rst_sync (
@@ -117,10 +118,12 @@ module issoire_iocb #(
     .released  ()
   );
 
+  // link_run follows the port registers' reset, so that a pulse on lclk_rst_n too short for an
+  // lclk edge still resets the whole link side.
   sync_2ff u_link_rst_sync (
     .clk   (lclk_tree),
     .rst_n (lclk_hub_rst_n),
-    .d     (lclk_rst_n),
+    .d     (lclk_domain_released),
     .q     (link_run)
   );
 

@@ -48,14 +48,7 @@ scheme = "reset"
 from = ["lclk_rst_n"]
 to = ["u_lclk_rst_sync.released", "u_lclk_rst_sync.reset_stage1"]
 modes = ["func"]
-reason = "the link reset clears the link port registers at once through the two-stage lclk reset synchronizer, which releases them"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["lclk_rst_n"]
-to = ["u_link_rst_sync.sync_stage1"]
-modes = ["func"]
-reason = "the link reset reaches the rest of the lclk side as link_run, out of a two-flop synchronizer, so that it clears them at an lclk edge"
+reason = "the link reset clears the link port registers at once through the two-stage lclk reset synchronizer, which releases them. Its released output reaches the rest of the lclk side only through the synchronizer of link_run, which clears them at an lclk edge"
 
 [[crossing]]
 scheme = "reset"
