@@ -710,14 +710,14 @@ to move the count. The outline follows by the same steps as above.
 
 One change of function follows the freeze. The specification was changed after RTL freeze to add
 ``CTRL.STRICT_ORDER`` (bit 1 of 0x004) and to give the revision in ``ID`` bits 7:0, which read 0x01 up to release
-1.3 and 0x02 from release 1.4. Release 1.3 is already laid out and its base masks are made, so release 1.4 delivers
-the change as a metal-only change on release 1.3's layout, wired into its spare cells. The frozen sources in rtl/
-and tb/ stay as release 1.3 left them, so that make still rebuilds release 1.3's database. The RTL change is kept as
-a patch, eco/rtl.patch, and the matching testbench change as eco/tb.patch. ``make eco-sources`` applies both to a
-copy of the sources, and release 1.4 is built and signed off from that copy with its own configuration. The change
-adds one register bit and its read-back in ``ahb_regs``, one port on ``ordering_unit`` and one gate on the
-``pass_pw`` term of the dependency vector. With the bit at its reset value of 0 the block behaves exactly as release
-1.3.
+1.3 and 0x02 from release 1.4. Release 1.4 delivered it as a metal-only change on release 1.3's layout, wired into
+its spare cells (eco/, which runs at commit cc4d093). The change adds one register bit and its read-back in
+``ahb_regs``, one port on ``ordering_unit`` and one gate on the ``pass_pw`` term of the dependency vector. With the
+bit at its reset value of 0 the block behaves exactly as release 1.3.
+
+Release 1.5 mends faults at the resets and in error injection without a change of function, and it is laid out
+afresh from rtl/ by the flow. It keeps the floorplan, the pin plan and the spare cells, and ``ID`` still reads
+revision 0x02.
 
 Posted queue depth
 ~~~~~~~~~~~~~~~~~~

@@ -161,8 +161,11 @@ Limits
 
 The counters are not run to saturation or wrap, because that takes 65,535 or 2\ :sup:`32` events. Response command and
 data credits are returned up to 8 of each in normal traffic, and once 260 at a time, since the interface gives no
-maximum. The testbench spends a non-posted command credit on each command of a reserved kind and checks the credits
-again after a link reset.
+maximum. The testbench spends a non-posted command credit on each command of a reserved kind, and the receive credits
+are checked at rest before and after a link reset like all others. The bench never sends a beat in the first
+``lclk`` cycles of a link reset, where doc/interface.rst lets it still be taken, and it does not check the release
+order of responses. A zero-delay simulation cannot show a reset that changes a macro input inside its hold window, so
+``make link-reset-reach`` checks the netlist for the cause instead (below).
 
 Mutant survivors
 ----------------
@@ -220,11 +223,10 @@ is the parity of the 24 bits, an XOR tree in both forms, and is proved. ``posted
 Release 1.4
 -----------
 
-Release 1.4 adds ``CTRL.STRICT_ORDER`` and the revision field of ``ID`` (doc/interface.rst). Its testbench is
-eco/tb.patch, which ``make eco-sources`` applies to a copy of tb/ together with the RTL patch, and it keeps the
-twelve runs. Every case of release 1.3 is unchanged, except that the expected revision in ``ID`` is now 0x02, both at
-power-on in every run and in the registers run. The new cases are appended to the ordering, hub_reset, registers and
-random runs, after what those runs already did.
+Release 1.4 added ``CTRL.STRICT_ORDER`` and the revision field of ``ID`` (doc/interface.rst) and kept the twelve runs.
+Every earlier case is unchanged, except that the expected revision in ``ID`` is 0x02, both at power-on in every run
+and in the registers run. The new cases are appended to the ordering, hub_reset, registers and random runs, after what
+those runs already did.
 
 The reference model keeps the value that the bench last wrote to ``CTRL.STRICT_ORDER`` and records, for every
 non-posted request, the value under which it entered the non-posted queue. The check that a request leaves only
@@ -323,7 +325,7 @@ The bit multiplies the message model's states by about five. These times were ta
 work (a load of about 15 on 15 cores), at half to two thirds of the speed of the earlier runs, so both good models
 stayed within the five-minute limit with little margin. The other broken variants fail as before.
 
-Sign-off of the patched design, ``signoff run signoff/issoire_iocb_eco_1_4.toml --only
+Sign-off of the patched design, ``signoff run eco/issoire_iocb_eco_1_4.toml --only
 lock,design,bench,coverage,mutants`` (run folder build/signoff/eco_fn), gave these figures.
 
 .. list-table::
@@ -378,3 +380,59 @@ other seven pass.
      - request 3611 (unit 1) sent before the write-done of older posted write 3603
    * - ``random +seed=2``
      - request 3695 (unit 4) sent before the write-done of older posted write 3684
+
+Release 1.5
+-----------
+
+Release 1.5 mends five faults at resets and in error injection (doc/spec.rst, Resets, and doc/interface.rst). The
+new cases sit in the twelve runs, and each fails on release 1.4's RTL. One more check applies to every run:
+``link_ready`` must be 0 when ``lclk_rst_n`` rises and for two ``lclk`` periods after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it checks
+     - first failure on release 1.4
+   * - ``hub_reset``
+     - fabric credits at the release
+     - The fabric agent grants its whole pool, one credit of each kind, in the first ``fclk`` cycle after
+       ``fclk_rst_n`` rises. A 64-byte posted write and a read must then reach the fabric.
+     - request 1102 was never sent to the fabric
+   * - ``hub_reset``, ``credits``
+     - transmit credits before ``link_ready``
+     - After a hub reset and after a link reset the link agent pulses both transmit credits in every cycle while
+       ``link_ready`` is 0, then returns one of each. Of eight completed reads exactly one response may leave until
+       more credits come.
+     - response sent without a response command credit
+   * - ``registers``
+     - ``CREDIT_INIT`` during a link reset
+     - 0x15170209 is written 0.1 us into a 5 us link reset and must give 9, 23, 2 and 21 credits, and a write 1 us
+       before the release must be applied as well.
+     - receive credit 2 above its maximum: 3 held, 2 allowed
+   * - ``link_reset``
+     - link reset in mid-write
+     - ``lclk_rst_n`` falls 0.3 ns after the edge that takes beat 2, 5 or 7 of a posted write. Every beat taken before
+       the reset must reach the fabric whole, and the rest must come poisoned with byte enables 0.
+     - posted write 1465 beat 2 taken before the link reset but sent poisoned
+   * - ``ecc``
+     - ``ERR_INJECT`` written again while armed
+     - 0x0001_1001 is followed 100 to 400 ns later by 0x0001_1003, and in a second case by 0x0001_2003. The posted
+       or non-posted beat 0 must then leave poisoned, and the other write clean. A rewrite to ``TARGET`` 0 works as
+       before.
+     - request 80 beat 0: injected double error sent without poison
+   * - ``link_reset_loop``
+     - short link reset pulse
+     - Two 2 ns pulses on ``lclk_rst_n`` between ``lclk`` edges. Each must drop ``link_ready`` and be followed by the
+       full initial credits and traffic.
+     - passes, since release 1.4's link side took the pulse asynchronously. It fails when ``link_run`` samples
+       ``lclk_rst_n`` instead of the port registers' reset synchronizer (0 credits granted).
+
+Each case was also run against the repaired RTL with its own repair undone, one at a time, and failed there. The
+link reset in mid-write cannot show the hold fault itself in a zero-delay simulation. It checks the consequence that
+no beat taken before the reset is lost. The cause, an asynchronous clear that reaches a macro input or another
+register's data input, is checked on the netlist by ``make link-reset-reach`` (scripts/link_reset_reach.tcl). It
+follows ``lclk_rst_n`` through clear arcs and fails if it reaches a macro pin or a register data pin. On release 1.4's
+synthesized netlist it reaches 202 macro pins and 1,095 register data pins, on release 1.5's none, and
+``make link-reset-reach-bad`` shows it failing on one ingress register reconnected to the port reset.
