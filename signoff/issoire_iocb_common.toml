@@ -64,12 +64,12 @@ reason = "Gray-coded FIFO pointers and event counts into two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_posted_cmd_fifo.read_bin[3]", "u_posted_cmd_fifo.write_bin[3]", "u_nonposted_cmd_fifo.read_bin[3]", "u_nonposted_cmd_fifo.write_bin[3]", "u_posted_write_ptr.source_count[8]", "u_nonposted_write_ptr.source_count[8]", "u_posted_read_ptr.source_count[8]", "u_nonposted_read_ptr.source_count[8]", "u_posted_freed.source_count[5]", "u_nonposted_issued.source_count[4]", "u_link_corrected_count.source_count[3]", "u_link_poison_count.source_count[3]"]
-reason = "the top bit of a Gray code equals the top bit of its binary count, so synthesis merges the two registers and keeps the binary name for these twelve. No other bit of a binary count may reach a synchronizer."
+from = ["u_posted_cmd_fifo.read_bin[3]", "u_posted_cmd_fifo.write_bin[3]", "u_nonposted_cmd_fifo.read_bin[3]", "u_nonposted_cmd_fifo.write_bin[3]", "u_posted_write_ptr.source_count[8]", "u_nonposted_write_ptr.source_count[8]", "u_posted_read_ptr.source_count[8]", "u_nonposted_read_ptr.source_count[8]", "u_posted_freed.source_count[5]", "u_nonposted_issued.source_count[4]", "u_link_corrected_count.source_count[3]", "u_link_poison_count.source_count[3]", "u_overflow_count.source_count[3]", "u_slot_fifo.write_bin[3]"]
+reason = "the top bit of a Gray code equals the top bit of its binary count, so synthesis merges the two registers and keeps the binary name for these fourteen. No other bit of a binary count may reach a synchronizer."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_credit_mgr.u_fab_credit.flush_ack", "u_credit_mgr.u_link_credit.clear_done", "u_credit_mgr.u_link_credit.link_active", "u_ahb_regs.inject_link_arm", "u_link_ingress.arm_seen", "u_link_ingress.inject_done"]
+from = ["u_credit_mgr.u_fab_credit.flush_ack", "u_credit_mgr.u_link_credit.clear_done", "u_credit_mgr.u_link_credit.link_active", "u_ahb_regs.inject_link_arm", "u_link_ingress.inject_taken", "u_link_ingress.inject_done"]
 reason = "level flags of the link-reset handshake (flush_ack, clear_done, link_active) and of the link error-injection handshake (arm, taken, done), each held until the other side answers"
 
 [[crossing]]
