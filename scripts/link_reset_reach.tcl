@@ -24,8 +24,8 @@ set sta_preset_clear_arcs_enabled 1
 # ENDPOINTS
 # get_fanout stops at a clear pin, so the search goes on from the outputs of
 # every register whose clear or set it reaches.
-set counts [dict create port 0 clear 0 synchronizer 0 macro 0 register 0]
-# port and clear count paths into them; macro and register count distinct pins
+set counts [dict create port 0 clear 0 scan 0 synchronizer 0 macro 0 register 0]
+# port, clear and scan count paths into them; macro and register count distinct pins
 set faults {}
 set starts [list [get_ports lclk_rst_n]]
 set visited [dict create]
@@ -47,6 +47,9 @@ while {[llength $starts] > 0} {
     } elseif {![string match *_df* $cell_name] && ![string match *_sdf* $cell_name]} {
       # a gate input held by case analysis
       continue
+    } elseif {$pin_name in {SCD SCE}} {
+      # a scan input, which scan_en at 0 leaves unused
+      dict incr counts scan
     } elseif {$pin_name in {RESET_B SET_B}} {
       dict incr counts clear
       if {![dict exists $visited $inst_name]} {
