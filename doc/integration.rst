@@ -74,7 +74,7 @@ south edge. Pins on the west and east edges are on Metal3, those on the north an
 
 .. begin generated pins
 
-From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
+From run development run rc15, flow inputs of commit bc5f3a7, whose layout the release run rc16 repeats (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -87,58 +87,58 @@ From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose datab
      - along the edge (um)
    * - west
      - Metal3
-     - ``link_rx_data[0]``, ``link_rx_data[1]``, ``link_rx_data[2]``, ``link_rx_data[3]``, ``link_rx_data[4]``, ``link_rx_data[5]``, ``link_rx_data[7]``, ``link_rx_data[9]``, ``link_rx_data[10]``, ``link_rx_data[11]``, ``link_rx_data[12]``, ``link_rx_data[13]``, ``link_rx_data[14]``, ``link_rx_data[15]``, ``link_rx_data[16]``, ``link_rx_data[17]``, ``link_rx_data[18]``, ``link_rx_data[19]``, ``link_rx_data[20]``, ``link_rx_data[21]``, ``link_rx_data[22]``, ``link_rx_data[23]``, ``link_rx_data[24]``, ``link_rx_data[25]``, ``link_rx_data[26]``, ``link_rx_data[27]``, ``link_rx_data[28]``, ``link_rx_data[29]``, ``link_rx_data[30]``, ``link_rx_data[31]``, ``link_rx_data[32]``, ``link_rx_data[33]``, ``link_rx_data[34]``, ``link_rx_data[35]``, ``link_rx_data[36]``, ``link_rx_data[37]``, ``link_rx_data[38]``, ``link_rx_data[39]``, ``link_rx_data[40]``, ``link_rx_data[41]``, ``link_rx_data[42]``, ``link_rx_data[43]``, ``link_rx_data[44]``, ``link_rx_data[45]``, ``link_rx_data[46]``, ``link_rx_data[47]``, ``link_rx_data[48]``, ``link_rx_data[49]``, ``link_rx_data[50]``, ``link_rx_data[51]``, ``link_rx_data[52]``, ``link_rx_data[53]``, ``link_rx_data[54]``, ``link_rx_data[55]``, ``link_rx_data[56]``, ``link_rx_data[57]``, ``link_rx_data[58]``, ``link_rx_data[59]``, ``link_rx_data[60]``, ``link_rx_data[61]``, ``link_rx_data[62]``, ``link_rx_data[63]``
+     - ``link_rx_data[0]``, ``link_rx_data[1]``, ``link_rx_data[2]``, ``link_rx_data[3]``, ``link_rx_data[4]``, ``link_rx_data[5]``, ``link_rx_data[6]``, ``link_rx_data[7]``, ``link_rx_data[8]``, ``link_rx_data[9]``, ``link_rx_data[10]``, ``link_rx_data[11]``, ``link_rx_data[12]``, ``link_rx_data[13]``, ``link_rx_data[14]``, ``link_rx_data[16]``, ``link_rx_data[17]``, ``link_rx_data[18]``, ``link_rx_data[19]``, ``link_rx_data[20]``, ``link_rx_data[21]``, ``link_rx_data[22]``, ``link_rx_data[23]``, ``link_rx_data[24]``, ``link_rx_data[25]``, ``link_rx_data[26]``, ``link_rx_data[27]``, ``link_rx_data[28]``, ``link_rx_data[29]``, ``link_rx_data[30]``, ``link_rx_data[31]``, ``link_rx_data[32]``, ``link_rx_data[33]``, ``link_rx_data[34]``, ``link_rx_data[35]``, ``link_rx_data[36]``, ``link_rx_data[37]``, ``link_rx_data[38]``, ``link_rx_data[39]``, ``link_rx_data[40]``, ``link_rx_data[41]``, ``link_rx_data[42]``, ``link_rx_data[43]``, ``link_rx_data[44]``, ``link_rx_data[45]``, ``link_rx_data[46]``, ``link_rx_data[47]``, ``link_rx_data[48]``, ``link_rx_data[49]``, ``link_rx_data[50]``, ``link_rx_data[51]``, ``link_rx_data[52]``, ``link_rx_data[53]``, ``link_rx_data[54]``, ``link_rx_data[55]``, ``link_rx_data[56]``, ``link_rx_data[57]``, ``link_rx_data[58]``, ``link_rx_data[59]``, ``link_rx_data[60]``, ``link_rx_data[61]``, ``link_rx_data[62]``, ``link_rx_data[63]``
      - input
-     - 62
-     - 182.70 to 257.46
+     - 63
+     - 186.90 to 258.30
    * - west
      - Metal3
-     - ``link_rx_data[6]``, ``link_rx_data[8]``
-     - input
-     - 2
-     - 460.74 to 478.38
-   * - west
-     - Metal3
-     - ``link_rx_ctl``
+     - ``link_rx_data[15]``
      - input
      - 1
-     - 544.74
-   * - west
-     - Metal3
-     - ``link_rx_crd_pcmd``
-     - output
-     - 1
-     - 551.46
-   * - west
-     - Metal3
-     - ``link_rx_valid``
-     - input
-     - 1
-     - 553.98
-   * - west
-     - Metal3
-     - ``link_rx_crd_npdat``
-     - output
-     - 1
-     - 564.06
-   * - west
-     - Metal3
-     - ``link_rx_crd_pdat``
-     - output
-     - 1
-     - 590.94
+     - 500.22
    * - west
      - Metal3
      - ``link_rx_crd_npcmd``
      - output
      - 1
-     - 608.58
+     - 612.78
+   * - west
+     - Metal3
+     - ``link_rx_valid``
+     - input
+     - 1
+     - 613.62
+   * - west
+     - Metal3
+     - ``link_rx_crd_pcmd``
+     - output
+     - 1
+     - 614.46
+   * - west
+     - Metal3
+     - ``link_rx_crd_pdat``
+     - output
+     - 1
+     - 615.30
+   * - west
+     - Metal3
+     - ``link_rx_crd_npdat``
+     - output
+     - 1
+     - 616.14
+   * - west
+     - Metal3
+     - ``link_rx_ctl``
+     - input
+     - 1
+     - 616.98
    * - west
      - Metal3
      - ``link_ready``
      - output
      - 1
-     - 660.66
+     - 658.14
    * - west
      - Metal3
      - ``lclk``
@@ -153,73 +153,73 @@ From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose datab
      - 662.34
    * - west
      - Metal3
-     - ``link_tx_poison``
-     - output
-     - 1
-     - 942.90
-   * - west
-     - Metal3
      - ``link_tx_crd_cmd``
      - input
      - 1
-     - 972.30
+     - 942.90
    * - west
      - Metal3
      - ``link_tx_crd_dat``
      - input
      - 1
-     - 983.22
+     - 943.74
    * - west
      - Metal3
      - ``link_tx_valid``
      - output
      - 1
-     - 991.62
-   * - west
-     - Metal3
-     - ``link_tx_data[63:0]``
-     - output
-     - 64
-     - 995.82 to 1053.78
+     - 972.30
    * - west
      - Metal3
      - ``link_tx_ctl``
      - output
      - 1
-     - 997.50
-   * - east
+     - 973.14
+   * - west
      - Metal3
-     - ``fab_req_data[63:0]``
+     - ``link_tx_data[63:0]``
      - output
      - 64
-     - 195.30 to 503.58
-   * - east
+     - 985.74 to 1071.42
+   * - west
      - Metal3
-     - ``fab_prb_kind[1:0]``
+     - ``link_tx_poison``
      - output
-     - 2
-     - 201.18 to 202.02
+     - 1
+     - 1040.34
    * - east
      - Metal3
      - ``fab_req_be[7:0]``
      - output
      - 8
-     - 208.74 to 233.94
+     - 196.98 to 216.30
    * - east
      - Metal3
-     - ``fab_req_valid``
+     - ``fab_req_data[63:0]``
      - output
-     - 1
-     - 559.86
+     - 64
+     - 202.02 to 486.78
+   * - east
+     - Metal3
+     - ``fab_prb_kind[1:0]``
+     - output
+     - 2
+     - 231.42 to 232.26
    * - east
      - Metal3
      - ``fab_prb_addr[33:0]``
      - output
      - 34
-     - 578.34 to 616.98
+     - 577.50 to 616.98
    * - east
      - Metal3
      - ``fab_req_vc``
+     - output
+     - 1
+     - 578.34
+   * - east
+     - Metal3
+     - ``fab_req_valid``
      - output
      - 1
      - 579.18
@@ -231,34 +231,34 @@ From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose datab
      - 580.02
    * - east
      - Metal3
-     - ``fab_req_crd_p``
-     - input
+     - ``fab_req_ctl``
+     - output
      - 1
      - 580.86
    * - east
      - Metal3
-     - ``fab_req_crd_np``
+     - ``fab_req_crd_p``
      - input
      - 1
      - 581.70
    * - east
      - Metal3
+     - ``fab_req_crd_np``
+     - input
+     - 1
+     - 582.54
+   * - east
+     - Metal3
      - ``fab_prb_valid``
      - output
      - 1
-     - 582.54
+     - 583.38
    * - east
      - Metal3
      - ``fab_prb_tag[5:0]``
      - output
      - 6
-     - 583.38 to 588.42
-   * - east
-     - Metal3
-     - ``fab_req_ctl``
-     - output
-     - 1
-     - 585.90
+     - 584.22 to 588.42
    * - east
      - Metal3
      - ``fab_prb_crd``
@@ -282,37 +282,37 @@ From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose datab
      - ``fab_rsp_tag[5:0]``
      - input
      - 6
-     - 863.94 to 936.18
+     - 846.30 to 923.58
    * - east
      - Metal3
      - ``fab_rsp_valid``
      - input
      - 1
-     - 877.38
+     - 856.38
    * - east
      - Metal3
      - ``fab_rsp_kind[1:0]``
      - input
      - 2
-     - 903.42 to 927.78
+     - 888.30 to 937.02
    * - east
      - Metal3
      - ``fab_rsp_ctl``
      - input
      - 1
-     - 921.90
-   * - east
-     - Metal3
-     - ``fab_rsp_beat[2:0]``
-     - input
-     - 3
-     - 943.74 to 962.22
+     - 901.74
    * - east
      - Metal3
      - ``fab_rsp_data[63:0]``
      - input
      - 64
-     - 1052.10 to 1105.02
+     - 1039.50 to 1101.66
+   * - east
+     - Metal3
+     - ``fab_rsp_beat[2:0]``
+     - input
+     - 3
+     - 1042.02 to 1048.74
    * - north
      - Metal2
      - ``ahb_haddr[11:0]``
@@ -381,28 +381,28 @@ From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose datab
      - 725.28 to 728.16
    * - south
      - Metal2
-     - ``scan_en``
+     - ``test_mode``
      - input
      - 1
      - 729.12
    * - south
      - Metal2
-     - ``scan_in[3:0]``
-     - input
-     - 4
-     - 730.08 to 732.96
-   * - south
-     - Metal2
      - ``scan_clk``
      - input
      - 1
-     - 796.32
+     - 730.08
    * - south
      - Metal2
-     - ``test_mode``
+     - ``scan_en``
      - input
      - 1
-     - 797.28
+     - 731.04
+   * - south
+     - Metal2
+     - ``scan_in[3:0]``
+     - input
+     - 4
+     - 732.00 to 734.88
    * - south
      - Metal2
      - ``scan_out[7:4]``
@@ -466,7 +466,7 @@ their limits, measured from the port without a driver.
 
 .. begin generated clocks
 
-From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
+From run development run rc15, flow inputs of commit bc5f3a7, whose layout the release run rc16 repeats (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -481,74 +481,74 @@ From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose datab
      - model, latest (ns)
    * - ``fclk``
      - slow
-     - 4899
-     - 0.909
-     - 2.038
-     - 2.452
-     - 0.926
-     - 2.305
+     - 4911
+     - 1.012
+     - 2.077
+     - 2.579
+     - 1.038
+     - 2.429
    * - ``lclk``
      - slow
-     - 1516
-     - 1.135
+     - 1520
+     - 1.150
      - 2.020
-     - 2.419
-     - 1.166
-     - 2.274
+     - 2.475
+     - 1.183
+     - 2.329
    * - ``fclk``
      - typ
-     - 4899
-     - 0.557
-     - 1.287
-     - 1.555
-     - 0.569
-     - 1.464
+     - 4911
+     - 0.624
+     - 1.314
+     - 1.622
+     - 0.641
+     - 1.529
    * - ``lclk``
      - typ
-     - 1516
-     - 0.703
+     - 1520
+     - 0.712
      - 1.279
-     - 1.532
-     - 0.723
-     - 1.442
+     - 1.565
+     - 0.733
+     - 1.475
    * - ``fclk``
      - fast
-     - 4899
-     - 0.359
-     - 0.865
-     - 1.047
-     - 0.368
-     - 0.987
+     - 4911
+     - 0.406
+     - 0.883
+     - 1.084
+     - 0.419
+     - 1.023
    * - ``lclk``
      - fast
-     - 1516
-     - 0.464
-     - 0.863
-     - 1.034
-     - 0.478
-     - 0.975
+     - 1520
+     - 0.468
+     - 0.860
+     - 1.052
+     - 0.483
+     - 0.993
    * - ``scan_clk``
      - slow
-     - 6415
-     - 1.732
-     - 2.902
-     - 3.362
+     - 6431
+     - 1.871
+     - 2.966
+     - 3.529
      - n/a
      - n/a
    * - ``scan_clk``
      - typ
-     - 6415
-     - 1.073
-     - 1.829
-     - 2.125
+     - 6431
+     - 1.165
+     - 1.874
+     - 2.219
      - n/a
      - n/a
    * - ``scan_clk``
      - fast
-     - 6415
-     - 0.709
-     - 1.234
-     - 1.435
+     - 6431
+     - 0.775
+     - 1.266
+     - 1.491
      - n/a
      - n/a
 
@@ -571,7 +571,7 @@ named, and they source no other file.
 
 .. begin generated budgets
 
-From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
+From run development run rc15, flow inputs of commit bc5f3a7, whose layout the release run rc16 repeats (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -587,170 +587,170 @@ From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose datab
      - ``ahb_*`` inputs
      - ``fclk``
      - 3.900 / 0.000
-     - 6.040 / 1.936
-     - 5.252 / 1.222
-     - 4.809 / 0.821
+     - 6.081 / 1.973
+     - 5.280 / 1.247
+     - 4.828 / 0.839
    * - func
      - ``fab_*`` inputs
      - ``fclk``
      - 3.500 / 0.000
-     - 5.640 / 1.936
-     - 4.852 / 1.222
-     - 4.409 / 0.821
+     - 5.681 / 1.973
+     - 4.880 / 1.247
+     - 4.428 / 0.839
    * - func
      - ``fclk_rst_n``
      - ``fclk``
      - 3.943 / 0.000
-     - 6.083 / 1.936
-     - 5.296 / 1.222
-     - 4.852 / 0.821
+     - 6.124 / 1.973
+     - 5.324 / 1.247
+     - 4.871 / 0.839
    * - func
      - ``lclk_rst_n``
      - ``lclk``
      - 5.600 / 0.000
      - 7.721 / 1.919
-     - 6.944 / 1.215
-     - 6.507 / 0.819
+     - 6.943 / 1.214
+     - 6.504 / 0.817
    * - func
      - ``link_*`` inputs
      - ``lclk``
      - 4.000 / 0.000
      - 6.121 / 1.919
-     - 5.344 / 1.215
-     - 4.907 / 0.819
+     - 5.343 / 1.214
+     - 4.904 / 0.817
    * - func
      - ``scan_in[3:0]``
      - ``lclk``
      - 5.600 / 0.000
      - 7.721 / 1.919
-     - 6.944 / 1.215
-     - 6.507 / 0.819
+     - 6.943 / 1.214
+     - 6.504 / 0.817
    * - func
      - ``scan_in[7:4]``
      - ``fclk``
      - 3.943 / 0.000
-     - 6.083 / 1.936
-     - 5.296 / 1.222
-     - 4.852 / 0.821
+     - 6.124 / 1.973
+     - 5.324 / 1.247
+     - 4.871 / 0.839
    * - func
      - ``ahb_*`` outputs
      - ``fclk``
      - 3.900 / 0.000
-     - 1.760 / -1.936
-     - 2.548 / -1.222
-     - 2.991 / -0.821
+     - 1.719 / -1.973
+     - 2.520 / -1.247
+     - 2.972 / -0.839
    * - func
      - ``fab_*`` outputs
      - ``fclk``
      - 3.500 / 0.000
-     - 1.360 / -1.936
-     - 2.148 / -1.222
-     - 2.591 / -0.821
+     - 1.319 / -1.973
+     - 2.120 / -1.247
+     - 2.572 / -0.839
    * - func
      - ``link_*`` outputs
      - ``lclk``
      - 4.000 / 0.000
      - 1.879 / -1.919
-     - 2.656 / -1.215
-     - 3.093 / -0.819
+     - 2.657 / -1.214
+     - 3.096 / -0.817
    * - func
      - ``scan_out[3:0]``
      - ``lclk``
      - 5.600 / 0.000
      - 3.479 / -1.919
-     - 4.256 / -1.215
-     - 4.693 / -0.819
+     - 4.257 / -1.214
+     - 4.696 / -0.817
    * - func
      - ``scan_out[7:4]``
      - ``fclk``
      - 3.943 / 0.000
-     - 1.804 / -1.936
-     - 2.591 / -1.222
-     - 3.035 / -0.821
+     - 1.763 / -1.973
+     - 2.563 / -1.247
+     - 3.016 / -0.839
    * - shift
      - ``ahb_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.047 / 2.757
-     - 11.921 / 1.736
-     - 11.296 / 1.172
+     - 13.115 / 2.818
+     - 11.969 / 1.780
+     - 11.330 / 1.202
    * - shift
      - ``fab_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.047 / 2.757
-     - 11.921 / 1.736
-     - 11.296 / 1.172
+     - 13.115 / 2.818
+     - 11.969 / 1.780
+     - 11.330 / 1.202
    * - shift
      - ``fclk_rst_n``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.047 / 2.757
-     - 11.921 / 1.736
-     - 11.296 / 1.172
+     - 13.115 / 2.818
+     - 11.969 / 1.780
+     - 11.330 / 1.202
    * - shift
      - ``lclk_rst_n``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.047 / 2.757
-     - 11.921 / 1.736
-     - 11.296 / 1.172
+     - 13.115 / 2.818
+     - 11.969 / 1.780
+     - 11.330 / 1.202
    * - shift
      - ``link_*`` inputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.047 / 2.757
-     - 11.921 / 1.736
-     - 11.296 / 1.172
+     - 13.115 / 2.818
+     - 11.969 / 1.780
+     - 11.330 / 1.202
    * - shift
      - ``scan_en``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.047 / 2.757
-     - 11.921 / 1.736
-     - 11.296 / 1.172
+     - 13.115 / 2.818
+     - 11.969 / 1.780
+     - 11.330 / 1.202
    * - shift
      - ``scan_in[7:0]``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.047 / 2.757
-     - 11.921 / 1.736
-     - 11.296 / 1.172
+     - 13.115 / 2.818
+     - 11.969 / 1.780
+     - 11.330 / 1.202
    * - shift
      - ``test_mode``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 13.047 / 2.757
-     - 11.921 / 1.736
-     - 11.296 / 1.172
+     - 13.115 / 2.818
+     - 11.969 / 1.780
+     - 11.330 / 1.202
    * - shift
      - ``ahb_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.953 / -2.757
-     - 8.079 / -1.736
-     - 8.704 / -1.172
+     - 6.885 / -2.818
+     - 8.031 / -1.780
+     - 8.670 / -1.202
    * - shift
      - ``fab_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.953 / -2.757
-     - 8.079 / -1.736
-     - 8.704 / -1.172
+     - 6.885 / -2.818
+     - 8.031 / -1.780
+     - 8.670 / -1.202
    * - shift
      - ``link_*`` outputs
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.953 / -2.757
-     - 8.079 / -1.736
-     - 8.704 / -1.172
+     - 6.885 / -2.818
+     - 8.031 / -1.780
+     - 8.670 / -1.202
    * - shift
      - ``scan_out[7:0]``
      - ``scan_clk``
      - 10.000 / 0.000
-     - 6.953 / -2.757
-     - 8.079 / -1.736
-     - 8.704 / -1.172
+     - 6.885 / -2.818
+     - 8.031 / -1.780
+     - 8.670 / -1.202
 
 .. end generated budgets
 
@@ -788,7 +788,7 @@ hold margin than the model asks, or time them flat.
 
 .. begin generated arcs
 
-From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
+From run development run rc15, flow inputs of commit bc5f3a7, whose layout the release run rc16 repeats (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -800,221 +800,221 @@ From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose datab
      - flat (ns)
      - flat, 5% derates and drivers (ns)
    * - slow
-     - ``link_rx_data[54]``
+     - ``link_rx_data[46]``
      - setup
-     - -0.435
-     - -0.435
-     - -0.159
+     - -0.044
+     - -0.044
+     - 0.158
    * - slow
-     - ``link_rx_data[54]``
+     - ``link_rx_data[46]``
      - hold
-     - 0.556
-     - 0.556
-     - 0.624
+     - 0.154
+     - 0.154
+     - 0.344
    * - slow
      - ``fab_rsp_data[48]``
      - setup
-     - -0.502
-     - -0.502
-     - -0.350
+     - -0.187
+     - -0.187
+     - 0.010
    * - slow
      - ``fab_rsp_data[48]``
      - hold
-     - 0.622
-     - 0.622
-     - 0.776
+     - 0.323
+     - 0.323
+     - 0.491
    * - slow
-     - ``ahb_hwdata[3]``
+     - ``ahb_htrans[1]``
      - setup
-     - 0.434
-     - 0.434
-     - 0.668
+     - 0.344
+     - 0.344
+     - 0.557
    * - slow
-     - ``ahb_hwdata[3]``
+     - ``ahb_htrans[1]``
      - hold
-     - 0.501
-     - 0.501
-     - 0.635
+     - 0.686
+     - 0.686
+     - 0.860
    * - slow
-     - ``link_ready``
+     - ``link_tx_data[36]``
      - clock to output, latest
+     - 3.031
+     - 3.031
+     - 3.212
+   * - slow
+     - ``link_tx_data[36]``
+     - clock to output, earliest
+     - 3.031
+     - 3.007
+     - 2.883
+   * - slow
+     - ``fab_req_be[6]``
+     - clock to output, latest
+     - 3.139
+     - 3.139
      - 3.325
-     - 3.326
-     - 3.522
    * - slow
-     - ``link_ready``
+     - ``fab_req_be[6]``
      - clock to output, earliest
-     - 3.325
-     - 3.320
-     - 3.181
+     - 3.139
+     - 3.127
+     - 2.997
    * - slow
-     - ``fab_req_valid``
+     - ``ahb_hrdata[25]``
      - clock to output, latest
-     - 3.012
-     - 3.012
-     - 3.194
+     - 2.990
+     - 2.990
+     - 3.168
    * - slow
-     - ``fab_req_valid``
+     - ``ahb_hrdata[25]``
      - clock to output, earliest
-     - 3.012
-     - 2.982
-     - 2.861
-   * - slow
-     - ``ahb_hrdata[0]``
-     - clock to output, latest
-     - 2.981
-     - 2.982
-     - 3.163
-   * - slow
-     - ``ahb_hrdata[0]``
-     - clock to output, earliest
-     - 2.981
-     - 2.960
-     - 2.841
+     - 2.990
+     - 2.943
+     - 2.822
    * - typ
-     - ``link_rx_data[54]``
+     - ``link_rx_data[46]``
      - setup
-     - -0.309
-     - -0.309
-     - -0.147
+     - -0.127
+     - -0.127
+     - -0.000
    * - typ
-     - ``link_rx_data[54]``
+     - ``link_rx_data[46]``
      - hold
-     - 0.377
-     - 0.377
-     - 0.428
+     - 0.191
+     - 0.191
+     - 0.310
    * - typ
      - ``fab_rsp_data[48]``
      - setup
-     - -0.370
-     - -0.370
-     - -0.277
+     - -0.172
+     - -0.172
+     - -0.049
    * - typ
      - ``fab_rsp_data[48]``
      - hold
-     - 0.440
-     - 0.440
-     - 0.535
+     - 0.251
+     - 0.251
+     - 0.360
    * - typ
-     - ``ahb_hwdata[3]``
+     - ``ahb_htrans[1]``
      - setup
-     - 0.207
-     - 0.207
-     - 0.348
+     - 0.165
+     - 0.165
+     - 0.297
    * - typ
-     - ``ahb_hwdata[3]``
+     - ``ahb_htrans[1]``
      - hold
-     - 0.374
-     - 0.374
-     - 0.459
+     - 0.476
+     - 0.476
+     - 0.584
    * - typ
-     - ``link_ready``
+     - ``link_tx_data[36]``
      - clock to output, latest
-     - 2.086
-     - 2.086
-     - 2.209
+     - 1.900
+     - 1.900
+     - 2.012
    * - typ
-     - ``link_ready``
+     - ``link_tx_data[36]``
      - clock to output, earliest
-     - 2.086
-     - 2.078
-     - 1.990
+     - 1.900
+     - 1.885
+     - 1.807
    * - typ
-     - ``fab_req_valid``
+     - ``fab_req_be[6]``
      - clock to output, latest
-     - 1.888
-     - 1.888
-     - 2.001
+     - 1.966
+     - 1.967
+     - 2.082
    * - typ
-     - ``fab_req_valid``
+     - ``fab_req_be[6]``
      - clock to output, earliest
-     - 1.888
-     - 1.870
-     - 1.793
+     - 1.966
+     - 1.962
+     - 1.879
    * - typ
-     - ``ahb_hrdata[0]``
+     - ``ahb_hrdata[25]``
      - clock to output, latest
-     - 1.869
-     - 1.870
+     - 1.872
+     - 1.873
      - 1.983
    * - typ
-     - ``ahb_hrdata[0]``
+     - ``ahb_hrdata[25]``
      - clock to output, earliest
-     - 1.869
-     - 1.857
-     - 1.781
+     - 1.872
+     - 1.844
+     - 1.767
    * - fast
-     - ``link_rx_data[54]``
+     - ``link_rx_data[46]``
      - setup
-     - -0.231
-     - -0.231
-     - -0.134
+     - -0.149
+     - -0.149
+     - -0.063
    * - fast
-     - ``link_rx_data[54]``
+     - ``link_rx_data[46]``
      - hold
-     - 0.281
-     - 0.281
-     - 0.321
+     - 0.191
+     - 0.191
+     - 0.272
    * - fast
      - ``fab_rsp_data[48]``
      - setup
-     - -0.280
-     - -0.280
-     - -0.219
+     - -0.162
+     - -0.162
+     - -0.080
    * - fast
      - ``fab_rsp_data[48]``
      - hold
-     - 0.325
-     - 0.325
-     - 0.388
+     - 0.200
+     - 0.200
+     - 0.275
    * - fast
-     - ``ahb_hwdata[3]``
+     - ``ahb_htrans[1]``
      - setup
-     - 0.067
-     - 0.067
-     - 0.157
+     - 0.076
+     - 0.076
+     - 0.166
    * - fast
-     - ``ahb_hwdata[3]``
+     - ``ahb_htrans[1]``
      - hold
-     - 0.282
-     - 0.282
-     - 0.339
+     - 0.363
+     - 0.363
+     - 0.435
    * - fast
-     - ``link_ready``
+     - ``link_tx_data[36]``
      - clock to output, latest
-     - 1.394
+     - 1.274
+     - 1.274
+     - 1.347
+   * - fast
+     - ``link_tx_data[36]``
+     - clock to output, earliest
+     - 1.274
+     - 1.268
+     - 1.213
+   * - fast
+     - ``fab_req_be[6]``
+     - clock to output, latest
+     - 1.319
+     - 1.319
      - 1.395
-     - 1.475
    * - fast
-     - ``link_ready``
+     - ``fab_req_be[6]``
      - clock to output, earliest
-     - 1.394
-     - 1.390
-     - 1.330
+     - 1.319
+     - 1.318
+     - 1.260
    * - fast
-     - ``fab_req_valid``
+     - ``ahb_hrdata[25]``
      - clock to output, latest
-     - 1.266
-     - 1.266
-     - 1.340
+     - 1.243
+     - 1.243
+     - 1.314
    * - fast
-     - ``fab_req_valid``
+     - ``ahb_hrdata[25]``
      - clock to output, earliest
-     - 1.266
-     - 1.259
-     - 1.206
-   * - fast
-     - ``ahb_hrdata[0]``
-     - clock to output, latest
-     - 1.235
-     - 1.236
-     - 1.309
-   * - fast
-     - ``ahb_hrdata[0]``
-     - clock to output, earliest
-     - 1.235
-     - 1.226
-     - 1.175
+     - 1.243
+     - 1.227
+     - 1.174
 
 .. end generated arcs
 
@@ -1027,7 +1027,7 @@ between the SRAM macros. The chip's TopMetal2 straps cross the stripes east-west
 
 .. begin generated supply
 
-From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
+From run development run rc15, flow inputs of commit bc5f3a7, whose layout the release run rc16 repeats (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1060,9 +1060,9 @@ adds to it and must be budgeted by the chip. The current is that of the testbenc
 
 .. begin generated power
 
-From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
+From run development run rc15, flow inputs of commit bc5f3a7, whose layout the release run rc16 repeats (make views-doc).
 
-The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 58.23 mW at 1.20 V.
+The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 58.88 mW at 1.20 V.
 
 .. list-table::
    :header-rows: 1
@@ -1071,11 +1071,11 @@ The workload run (test=workload, mode func, corner typ_1p20V_25C) draws 58.23 mW
      - current (mA)
      - static drop
    * - VDD
-     - 48.5
-     - 1.35 mV (0.113%)
+     - 49.1
+     - 1.16 mV (0.097%)
    * - VSS
-     - 48.5
-     - 1.23 mV (0.103%)
+     - 49.1
+     - 1.15 mV (0.096%)
 
 .. end generated power
 
@@ -1152,7 +1152,7 @@ shift simulation (``make scan-shift-sim``) flushes a pattern through each chain 
 
 .. begin generated scan
 
-From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
+From run development run rc15, flow inputs of commit bc5f3a7, whose layout the release run rc16 repeats (make views-doc).
 
 .. list-table::
    :header-rows: 1
@@ -1169,66 +1169,66 @@ From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose datab
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``lclk``
-     - 371
+     - 372
      - no
      - ``u_posted_cmd_fifo.g_entry[3].word[3]$_DFF_P_``
-     - ``u_posted_cmd_fifo.g_entry[3].word[14]$_DFF_P_``
+     - ``u_posted_cmd_fifo.g_entry[6].word[0]$_DFF_P_``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``lclk``
-     - 371
+     - 372
      - no
-     - ``u_nonposted_cmd_fifo.g_entry[5].word[3]$_DFF_P_``
-     - ``u_overflow_count.source_gray[0]$_DFF_PN0_``
+     - ``u_nonposted_cmd_fifo.g_entry[5].word[4]$_DFF_P_``
+     - ``u_overflow_count.source_count[3]$_DFF_PN0_``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``lclk``
-     - 371
+     - 372
      - no
-     - ``u_link_ingress.rx_data[34]$_DFF_PN0_``
-     - ``u_link_poison_count.source_gray[1]$_DFF_PN0_``
+     - ``u_link_ingress.rx_data[40]$_DFF_PN0_``
+     - ``u_malformed_count.source_gray[2]$_DFF_PN0_``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``lclk``
-     - 370
+     - 369
      - no
-     - ``u_link_ingress.rx_data[25]$_DFF_PN0_``
-     - ``u_link_egress.link_tx_data[47]$_DFF_PN0_``
+     - ``u_link_ingress.rx_data[20]$_DFF_PN0_``
+     - ``u_link_ingress.first_be[1]$_DFFE_PN0P_``
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``fclk``
-     - 1199
+     - 1202
      - no
-     - ``u_request_gen.posted_word[3]$_DFF_PN0_``
-     - ``u_request_gen.posted_word[19]$_DFF_PN0_``
+     - ``u_request_gen.posted_word[2]$_DFF_PN0_``
+     - ``u_request_gen.lookup_valid$_DFF_PN0_``
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``fclk``
-     - 1198
+     - 1202
      - no
-     - ``u_ordering_unit.posted_head_addr[2]$_DFF_PN0_``
-     - ``u_posted_read_ptr.source_count[6]$_DFF_PN0_``
+     - ``u_ordering_unit.posted_head_addr[6]$_DFF_PN0_``
+     - ``u_probe_collector.c0_data[11]$_DFF_PN0_``
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``fclk``
-     - 1198
+     - 1202
      - no
-     - ``u_ordering_unit.np_pop_data[12]$_DFFE_PN0P_``
-     - ``u_ordering_unit.np_depend[124]$_DFF_PN0_``
+     - ``u_ordering_unit.np_pop_data[6]$_DFFE_PN0P_``
+     - ``u_ordering_unit.order_index[77]$_DFFE_PN0P_``
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``fclk``
-     - 1197
+     - 1201
      - no
-     - ``u_ordering_unit.g_nonposted[1].payload[12]$_DFF_P_``
-     - ``u_ordering_unit.g_nonposted[1].payload[16]$_DFF_P_``
+     - ``u_ordering_unit.g_nonposted[4].payload[6]$_DFF_P_``
+     - ``u_ordering_unit.g_posted[16].payload[3]$_DFF_P_``
 
 .. end generated scan
 
@@ -1249,18 +1249,13 @@ so that a fix that uses a flop moves no clock. The flops are in no scan chain: a
 function stitches it then. Spare cells are named ``spare_<group>_<cell>``, their tie nets ``spare_<group>_lo_<k>``.
 Gates and ties are dont_touch.
 
-Release 1.4 uses ten of them for ``CTRL.STRICT_ORDER`` and the ID revision (runs/eco_1_4.rst): in group 42 a flop
-(the register itself, output net ``strict_order``), its next-state multiplexer and the buffer that drives the bit
-to the ordering unit; in group 53 a NOR, an AND-OR, a multiplexer, a NAND and both inverters for the read data; in
-group 37 the multiplexer that gates PassPW. The flop is stitched into ``fclk`` chain 4 ahead of
-``u_request_gen.alloc_expect[2]``, which shares its clock leaf, so chain 4 holds one flop more than in release
-1.3. The table's last column gives the cells in use in each group.
+None is in use. The table's last column gives the cells in use in each group.
 
 .. begin generated spares
 
-From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose database equals rc14's) (make views-doc).
+From run development run rc15, flow inputs of commit bc5f3a7, whose layout the release run rc16 repeats (make views-doc).
 
-61 groups, 12 with flops on ``lclk``, 49 with flops on ``fclk``: 793 cells, 14054.4 um2, of which 10 are in use.
+60 groups, 13 with flops on ``lclk``, 47 with flops on ``fclk``: 780 cells, 13824.0 um2, of which 0 are in use.
 
 .. list-table::
    :header-rows: 1
@@ -1274,428 +1269,421 @@ From run release 1.4, rc14, commit cc4d093 (views from run eco_dev1, whose datab
      - in use
    * - 0
      - ``lclk``
-     - 141.3, 228.4
-     - 30.1
+     - 155.9, 225.8
+     - 26.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 1
      - ``fclk``
-     - 318.5, 239.7
-     - 23.4
+     - 321.9, 239.2
+     - 28.2
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 2
      - ``fclk``
-     - 501.3, 228.1
-     - 23.3
+     - 494.6, 227.2
+     - 25.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 3
      - ``fclk``
-     - 683.7, 239.7
-     - 27.4
+     - 679.5, 239.4
+     - 36.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 4
      - ``fclk``
-     - 861.5, 206.9
-     - 29.4
+     - 855.5, 228.4
+     - 20.2
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 5
      - ``fclk``
-     - 1043.8, 226.1
-     - 18.4
+     - 1040.8, 229.6
+     - 34.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 6
      - ``fclk``
-     - 1228.5, 228.4
-     - 27.4
+     - 1235.2, 227.8
+     - 26.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 7
      - ``fclk``
-     - 1371.5, 228.7
-     - 30.5
+     - 1388.1, 254.0
+     - 27.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 8
      - ``fclk``
-     - 1597.5, 270.9
-     - 33.3
+     - 1603.8, 270.3
+     - 29.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 9
      - ``fclk``
-     - 1783.9, 229.6
-     - 27.3
+     - 1799.1, 240.9
+     - 33.7
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 10
      - ``fclk``
-     - 1950.6, 240.0
-     - 23.4
+     - 1956.1, 259.2
+     - 33.2
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 11
      - ``lclk``
-     - 137.0, 464.8
-     - 38.5
+     - 84.1, 497.1
+     - 31.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 12
      - ``lclk``
-     - 288.0, 465.7
-     - 31.3
+     - 320.0, 466.0
+     - 30.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 13
      - ``lclk``
-     - 496.7, 467.1
-     - 38.6
+     - 496.7, 465.7
+     - 31.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 14
-     - ``fclk``
-     - 664.5, 511.3
-     - 42.6
+     - ``lclk``
+     - 695.0, 470.6
+     - 28.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 15
      - ``lclk``
-     - 871.9, 469.4
-     - 42.8
+     - 872.8, 464.2
+     - 42.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 16
      - ``lclk``
-     - 1061.7, 465.1
-     - 32.7
+     - 1056.6, 466.0
+     - 36.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 17
      - ``lclk``
-     - 1212.6, 464.8
-     - 28.0
+     - 1209.4, 490.4
+     - 28.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 18
-     - ``lclk``
-     - 1440.8, 519.2
-     - 30.4
+     - ``fclk``
+     - 1407.7, 465.4
+     - 29.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 19
      - ``fclk``
-     - 1602.8, 489.8
-     - 50.0
+     - 1599.9, 496.5
+     - 32.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 20
      - ``fclk``
-     - 1779.9, 496.5
-     - 30.9
+     - 1785.7, 495.9
+     - 28.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 21
      - ``fclk``
-     - 1964.5, 495.0
-     - 43.3
+     - 1960.1, 496.8
+     - 37.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 22
-     - ``fclk``
-     - 108.7, 634.9
-     - 32.4
+     - ``lclk``
+     - 108.6, 657.6
+     - 36.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 23
      - ``fclk``
-     - 336.7, 661.4
-     - 28.9
+     - 307.1, 638.4
+     - 30.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 24
      - ``fclk``
-     - 465.5, 627.6
-     - 25.9
+     - 485.5, 634.9
+     - 24.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 25
      - ``fclk``
-     - 665.6, 679.4
-     - 55.4
+     - 647.2, 631.1
+     - 35.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 26
      - ``fclk``
-     - 848.6, 630.0
-     - 31.4
+     - 856.6, 610.2
+     - 28.7
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 27
      - ``fclk``
-     - 1038.3, 594.8
-     - 31.8
+     - 1028.3, 661.9
+     - 32.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 28
      - ``fclk``
-     - 1208.0, 659.9
-     - 30.8
+     - 1205.9, 632.0
+     - 31.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 29
      - ``fclk``
-     - 1421.7, 609.0
-     - 25.9
+     - 1365.0, 635.5
+     - 34.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 30
      - ``fclk``
-     - 1630.5, 636.9
-     - 18.8
+     - 1600.4, 659.9
+     - 33.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 31
      - ``fclk``
-     - 1782.0, 629.1
-     - 32.8
+     - 1797.8, 636.1
+     - 34.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 32
      - ``fclk``
-     - 1959.1, 608.1
-     - 32.3
+     - 1958.3, 602.3
+     - 23.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 33
      - ``fclk``
-     - 122.3, 818.7
-     - 37.3
+     - 122.8, 819.2
+     - 31.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 34
      - ``fclk``
-     - 311.6, 819.5
-     - 30.2
+     - 311.1, 819.2
+     - 29.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 35
      - ``fclk``
-     - 490.4, 818.1
-     - 32.8
+     - 495.5, 817.5
+     - 20.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 36
      - ``fclk``
-     - 672.8, 818.1
-     - 29.6
+     - 653.8, 817.2
+     - 22.9
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 37
      - ``fclk``
-     - 860.0, 860.5
-     - 23.8
+     - 858.8, 837.0
+     - 32.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
-     - mux2_1
+     - none
    * - 38
      - ``fclk``
-     - 1029.4, 805.6
-     - 40.7
+     - 1027.4, 838.7
+     - 32.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 39
      - ``fclk``
-     - 1237.5, 808.5
-     - 33.6
+     - 1206.6, 818.7
+     - 34.4
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 40
      - ``fclk``
-     - 1387.8, 788.7
-     - 33.5
+     - 1389.2, 817.8
+     - 27.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 41
      - ``fclk``
-     - 1570.8, 821.3
-     - 29.3
+     - 1621.7, 836.4
+     - 29.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 42
      - ``fclk``
-     - 1778.9, 825.9
-     - 48.3
+     - 1750.1, 835.8
+     - 44.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
-     - buf_4; mux2_1; sdfrbpq_1
+     - none
    * - 43
      - ``fclk``
-     - 1955.2, 804.1
-     - 49.3
+     - 1973.7, 806.7
+     - 28.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 44
      - ``lclk``
-     - 122.5, 990.2
-     - 23.2
+     - 118.6, 1000.1
+     - 30.9
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 45
      - ``lclk``
-     - 312.1, 986.7
-     - 30.6
+     - 308.0, 1000.1
+     - 37.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 46
      - ``lclk``
-     - 487.7, 1000.4
-     - 35.0
+     - 504.2, 986.1
+     - 30.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 47
      - ``lclk``
-     - 649.0, 998.9
-     - 30.0
+     - 672.1, 999.2
+     - 32.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 48
      - ``fclk``
-     - 832.2, 999.2
-     - 25.1
+     - 862.6, 1038.8
+     - 26.2
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 49
      - ``fclk``
-     - 1056.4, 968.7
-     - 19.8
+     - 1040.7, 1039.9
+     - 31.9
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 50
      - ``fclk``
-     - 1225.1, 936.4
-     - 27.1
+     - 1247.4, 933.2
+     - 60.2
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 51
      - ``fclk``
-     - 1369.5, 939.0
-     - 59.5
+     - 1441.0, 938.7
+     - 29.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 52
      - ``fclk``
-     - 1553.7, 935.3
-     - 31.1
+     - 1620.8, 937.0
+     - 39.6
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 53
      - ``fclk``
-     - 1767.6, 935.8
-     - 34.0
+     - 1766.6, 930.6
+     - 40.2
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
-     - a21o_1; inv_1; inv_2; mux2_1; nand2_1; nor2_1
+     - none
    * - 54
      - ``fclk``
-     - 2002.2, 1015.8
-     - 19.1
+     - 1999.1, 968.4
+     - 23.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 55
      - ``fclk``
-     - 1979.5, 1177.5
-     - 35.5
+     - 1983.6, 1176.3
+     - 27.5
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 56
      - ``fclk``
-     - 1651.7, 1092.0
-     - 28.9
+     - 1333.4, 1086.8
+     - 41.1
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 57
      - ``fclk``
-     - 1463.6, 1091.7
-     - 20.2
+     - 1539.3, 1087.9
+     - 38.0
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 58
      - ``fclk``
-     - 1172.4, 1090.2
-     - 22.8
+     - 1713.1, 1083.3
+     - 78.3
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none
    * - 59
      - ``fclk``
-     - 1829.1, 1087.9
-     - 35.5
-     - 13
-     - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
-     - none
-   * - 60
-     - ``fclk``
-     - 961.0, 1090.8
-     - 25.9
+     - 1877.5, 1086.5
+     - 34.8
      - 13
      - 1 a21o_1; 1 buf_4; 1 inv_1; 1 inv_2; 1 mux2_1; 1 nand2_1; 1 nor2_1; 1 o21ai_1; 2 sdfrbpq_1; 3 tielo
      - none

@@ -170,11 +170,11 @@ order of responses. A zero-delay simulation cannot show a reset that changes a m
 Mutant survivors
 ----------------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic. With the default draw the testbench catches
-29 of the 30 and 19 of the 20, and survivors 13 and 98 remain. Sign-off sets mutant 17 aside and draws another only
-when its own analysis of 17 finishes within its time limit, and that analysis takes most of the limit. On a busy
-machine it runs out, 17 stays a survivor, and the first figure is 28 of 30. None of the three changes what the ports
-show in functional operation, and we keep no test for them.
+Sign-off draws 30 mutants over all modules and 20 more in control logic. With the default draw on release 1.5's
+RTL the testbench catches 28 of the 30 and 19 of the 20, and survivors 13 and 16 (all) and 98 (control) remain.
+None of the three changes what the ports show in functional operation, and we keep no test for them. Mutant 96 of
+the control draw, the fabric flush state without its reset, is caught only by the hub resets at the end of a link
+reset's handshake in the hub_reset run (Release 1.5 below).
 
 - Survivor 13 is a lost reset on the second stage of the link-side corrected-error synchronizer
   (``u_link_corrected_count``). The ``fclk`` reset synchronizer keeps the first stage, and every register that reads
@@ -182,7 +182,7 @@ show in functional operation, and we keep no test for them.
   takes the first stage's 0 at the first edge in that time, however short the hub reset, so ``ERR_CORRECTED`` reads
   0 from the first access after it. Only ``test_mode``, which hands the port reset straight to the registers, would
   show the difference, and test mode carries no traffic.
-- Mutant 17 holds the non-posted command crossing's term of ``fabric_side_zero`` at 1. The ``lclk`` side reads
+- Survivor 16 holds the non-posted command crossing's term of ``fabric_side_zero`` at 1. The ``lclk`` side reads
   ``fabric_side_zero`` only to leave ``LINK_CLEARED`` for ``LINK_RUN``, and it enters ``LINK_CLEARED`` only on the
   synchronized ``flush_ack``. The ``fclk`` side raises ``flush_ack`` at the same edge at which its clear sets the
   crossing's read pointer to 0. It pops no command again until it is back in ``FABRIC_NORMAL``, which needs
@@ -430,6 +430,9 @@ new cases sit in the twelve runs, and each fails on release 1.4's RTL. One more 
        ``lclk_rst_n`` instead of the port registers' reset synchronizer (0 credits granted).
 
 Each case was also run against the repaired RTL with its own repair undone, one at a time, and failed there. The
+hub_reset run also resets the hub at 28 points spread over the end of a quiet link reset's handshake, and each
+time the link must come up with its full initial credits and carry a write and a read. A fabric flush state that
+a hub reset does not clear stays in ``FABRIC_RESUME`` there, and neither side moves again. The
 link reset in mid-write cannot show the hold fault itself in a zero-delay simulation. It checks the consequence that
 no beat taken before the reset is lost. The cause, an asynchronous clear that reaches a macro input or another
 register's data input, is checked on the netlist by ``make link-reset-reach`` (scripts/link_reset_reach.tcl). It
