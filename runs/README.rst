@@ -246,3 +246,23 @@ mode (hold at the fast corner). Area is the standard-cell area without fill.
      - 0
      - 0 router markers, 0 in the kit's deck
      - 788,692
+   * - ``rc15`` (``runs/release_1_5.rst``)
+     - c6d1daf
+     - GDS and a whole sign-off run on a clean clone (release 1.5 development): 28 passed, ``crossings`` failed on
+       two names, ``record`` on figures not yet recorded
+     - +0.027 signed off
+     - 0
+     - +0.067 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 792,089
+   * - release 1.5, ``rc16`` (``runs/release_1_5.rst``)
+     - bc5f3a7
+     - GDS, whole sign-off run on a clean clone of bc5f3a7: SIGNOFF PASS (29), own checks pass; the same
+       routed database as rc15
+     - +0.027 signed off
+     - 0
+     - +0.067 signed off
+     - 0
+     - 0 router markers, 0 in the kit's deck
+     - 792,089

@@ -91,4 +91,94 @@ resets the hub at 28 points of that handshake, and the mutant is caught.
 Runs
 ----
 
-«runs»
+Development run rc15
+~~~~~~~~~~~~~~~~~~~~
+
+rc15 ran ``make final`` on a clean clone of c6d1daf (8 flow threads) from 23:29 to 00:56, and then ``make signoff``
+on the same build after a fast-forward to 40cc83f, which changed no flow input. The flow's own routed repair ended
+at -0.044 ns setup and +0.067 ns hold on the flow's extraction (``5_3_fillcell``), and sign-off's extraction gave
++0.027 ns. Sign-off passed 28 checks and failed two:
+
+- ``crossings``: the link side's taken flag goes by its port name ``u_link_ingress.inject_taken`` in the netlist,
+  not by its register's name, and synthesis now merges the Gray and binary top bits of ``u_overflow_count`` and
+  ``u_slot_fifo``'s write pointer as it did for twelve others. bdb5a82 lists them, and ``--only crossings`` on
+  rc15's build then passed 10 of 10.
+- ``record``: two figures against release 1.4's recorded ones, as expected of a run without ``--record``.
+
+Among the own checks, ``link-reset-reach`` failed on the stitched netlist: the link port registers' outputs reach
+the scan inputs of the next flops in their chains, which scan_en at 0 leaves unused. bc5f3a7 counts scan inputs
+apart, and the check then passed on rc15's netlist (72 ports, 74 scan inputs, one synchronizer, no macro or data
+pin). The other own checks passed. Views (``make views-doc``) and the pictures come from rc15.
+
+The worst setup path at slow runs from ``ahb_hwdata[0]`` to ``u_ahb_regs.error_status[0]``, the write-one-to-clear
+of ``ERR_STATUS``, as in release 1.4 (``error_status[3]`` there)::
+
+    3.9000    6.0808 ^ input external delay
+    0.1966    6.2774 ^ ahb_hwdata[0] (in)
+    0.2145    6.4919 ^ input4720/X (sg13g2_buf_8)
+    ...       (inv, o21ai, two wire buffers of 166 fF, nand3, two more wire buffers)
+    0.0029    8.3266 v u_ahb_regs.error_status[0]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+             -0.3517    8.3537   library setup time
+                        0.0271   slack (MET)
+
+The port's budget takes 3.9 ns of the 7.042 ns period, and the register lies far from the north edge.
+
+Release run rc16
+~~~~~~~~~~~~~~~~
+
+rc16 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of bc5f3a7 from 01:34 to 03:20 (106 minutes, 8
+flow threads), untouched until it ended. Its flow's odb checksums equal rc15's at every stage but the global route
+(``5_2_route`` ``407380f0...``, ``5_3_fillcell`` and ``6_1_fill`` ``38c63d4a...``), and every sign-off figure
+equals rc15's except the bench's simulation time::
+
+    PASS  crossings    10 of 10 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 1408 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS issoire_iocb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Own checks in the same run: four-state PASS, scan shift PASS (6,292 flops on 8 chains, 120 spare flops set aside),
+skew schedule PASS (12 of 12 offsets at every corner), hold share PASS (2.39%), utilization and current density
+PASS, link reset reach PASS (72 ports, 74 scan inputs, one synchronizer, no macro or data pin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (rc14)
+     - release 1.5 (rc16)
+   * - setup at slow / typical / fast (ns)
+     - +0.134 / +1.242 / +1.877
+     - +0.027 / +1.151 / +1.791
+   * - hold at fast, func / shift (ns)
+     - +0.073 / +0.073
+     - +0.067 / +0.049
+   * - skew fclk / lclk at slow (ns)
+     - 0.487 / 0.473
+     - 0.590 / 0.498
+   * - port registers by sign-off (ns)
+     - 0.288
+     - 0.279
+   * - power (mW), IR drop
+     - 58.2, 0.11%
+     - 58.9, 0.10%
+   * - cell area (um2), placed cells
+     - 788,692, 38,228
+     - 792,089, 38,693
+   * - registers on chains, synthesized cells
+     - 6,275, 21,906
+     - 6,292, 22,019
+   * - mutants, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+
+Not checked here: the views and doc/integration.rst come from rc15, whose routed database is the same. The setup
+margin at slow (+0.027 ns) and the fclk skew (0.590 against 0.6 ns) are met with little room, and neither was worked
+on in this release.
+
+CI
+~~
+
+``.ci/run`` with an empty HOME passed on clean clones of 17ad62c in 612 s (ci19, beside rc15's global route) and of
+bc5f3a7 in 668 s (ci20, beside rc16's detailed route). The placement repair took 393 s in rc15.
