@@ -181,4 +181,4 @@ CI
 ~~
 
 ``.ci/run`` with an empty HOME passed on clean clones of 17ad62c in 612 s (ci19, beside rc15's global route) and of
-bc5f3a7 in 668 s (ci20, beside rc16's detailed route). The placement repair took 393 s in rc15.
+bc5f3a7 in 668 s (ci20, beside rc16's detailed route), and of e168cd8 in 553 s with nothing else running (ci21). The placement repair took 393 s in rc15.

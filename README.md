@@ -15,7 +15,8 @@ clean clone of that commit that nothing touched until it ended (run rc16, runs/r
 from RTL to GDS and `signoff run signoff/issoire_iocb.toml` gave SIGNOFF PASS with 29 checks passed, `equiv`,
 `rtl`, `crossings` and `drc` among them. `make own-checks` passed in the same run: skew, all 12 scheduled offsets at
 every corner, hold share, four-state, scan shift, utilization and current density, and the link reset's reach.
-signoff/pending is empty, and `.ci/run` passed on a clean clone of bc5f3a7 in 11 min 8 s (ci20).
+signoff/pending is empty, and `.ci/run` passed on clean clones of bc5f3a7 in 11 min 8 s beside the release run
+(ci20) and of e168cd8 in 9 min 13 s alone (ci21).
 
 ## Targets and results
 
@@ -143,7 +144,7 @@ SG13G2 kit ($PDK_ROOT) and, for `make model` only, rumur and a C compiler.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command (11 min 8 s on a clean clone of bc5f3a7 with an empty HOME, ci20): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` while it builds the layout through placement, then the floorplan check and `signoff run --early` |
+| `.ci/run` | the test command (9 min 13 s on a clean clone of e168cd8 with an empty HOME, ci21): `make ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` while it builds the layout through placement, then the floorplan check and `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models and their broken variants |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, results in build/flow (8 threads, `FLOW_THREADS`) |
